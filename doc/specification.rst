@@ -145,9 +145,10 @@ the data bits. Bit i-1 of the field is the coefficient c\ :sub:`i` of
 x\ :sup:`i`, and the predicted bit is d\ :sub:`n` = XOR of
 c\ :sub:`i` d\ :sub:`n-i` for i = 1 to 9. The reset value 0x110 is
 x\ :sup:`9` + x\ :sup:`5` + 1 (PRBS9). Every polynomial must be
-primitive of degree 9 (bit 8 set). A polynomial that is not primitive
-gives unspecified tap and energy values, but the record still produces
-its full set of beats.
+primitive of degree 9 (bit 8 set), and every aggressor state at
+position 0 must be non-zero. A polynomial that is not primitive, or an
+aggressor state of zero, gives unspecified tap and energy values, but
+the record still produces its full set of beats.
 
 4.3 Shadow Copies
 -----------------
