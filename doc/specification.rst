@@ -577,8 +577,10 @@ latency is two cycles from the wrapper's address register.
 reaches each unit through one register stage. Control registers
 (valids, counters, state machines, configuration) have a synchronous
 reset. Data registers have none. Reset forces every clock-gate enable
-on, and the gap and ready freeze registers reset to their not-frozen
-values. The clock must run during reset, and ``rst_n`` must be low for
+on, so it reaches every frozen register. The ready freeze register
+resets to not frozen. The stage-2 UI register resets to no UI, because
+a UI of unknown samples would otherwise enter the fold in the first
+cycle after reset. The clock must run during reset, and ``rst_n`` must be low for
 at least two cycles.
 
 Let edge E be the first rising edge of ``clk`` that samples ``rst_n``
