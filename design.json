@@ -60,7 +60,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/flow.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/flow.sdc"
     ]
