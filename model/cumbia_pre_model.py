@@ -11,7 +11,7 @@ import numpy as np
 # Constants
 # ----------------------------------------------------------------------
 
-LANES        = 4
+LANES        = 2
 PERIOD       = 511
 SIZE         = 512
 DEFAULT_POLY = 0x110

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module cumbia_pre #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
