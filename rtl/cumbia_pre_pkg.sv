@@ -23,8 +23,9 @@ package cumbia_pre_pkg;
   localparam int CSA_ROWS  = 32;
   localparam int CSA_WIDTH = 64;
 
-  typedef logic [CSA_WIDTH-1:0] csa_row_t;
-  typedef csa_row_t             csa_rows_t [CSA_ROWS];
+  // Row r is bits [r*CSA_WIDTH +: CSA_WIDTH]. A flat vector, because not
+  // every simulator takes unpacked or two-index arrays through functions.
+  typedef logic [CSA_ROWS*CSA_WIDTH-1:0] csa_rows_t;
 
   // ----------------------------------------------------------------------
   // Lane command
@@ -38,7 +39,7 @@ package cumbia_pre_pkg;
     WRITE_DIFFERENCE = 2'd3    // A - B
   } write_source_t;
 
-  // One UI of the fold, taken with the gap freeze
+  // Fold command, gap freeze
   typedef struct packed {
     logic                     valid;
     logic                     record_first;
@@ -52,7 +53,7 @@ package cumbia_pre_pkg;
     logic [ADDRESS_WIDTH-1:0] address;
   } fold_command_t;
 
-  // One transform cycle, taken with the ready freeze
+  // Transform command, ready freeze
   typedef struct packed {
     logic                     fold_read;
     logic [ADDRESS_WIDTH-1:0] fold_address;
@@ -76,8 +77,8 @@ package cumbia_pre_pkg;
     logic [3:0]               fit_index;
   } transform_command_t;
 
-  // drain and transform_mode are used by the lanes straight from the
-  // sequencer register, like the freezes.
+  // The lanes use drain and transform_mode straight from the sequencer
+  // register, as they use the freezes.
   typedef struct packed {
     fold_command_t      fold;
     transform_command_t transform;
@@ -89,23 +90,22 @@ package cumbia_pre_pkg;
   // LFSR and mask arithmetic
   // ----------------------------------------------------------------------
 
-  // Victim or aggressor state, one UI later
+  // Next LFSR state
   function automatic logic [8:0] state_step(input logic [8:0] state, input logic [8:0] poly);
     return {state[7:0], ^(state & poly)};
   endfunction
 
-  // Feedback of x^9 in the mask polynomial. The x^9 tap of the LFSR is
-  // always set, so only taps 1 to 8 are passed.
+  // Feedback of x^9, taps 1 to 8
   function automatic logic [8:0] mask_feedback(input logic [7:0] poly);
     return {poly, 1'b1};
   endfunction
 
-  // Readout mask of the next lag: u times x
+  // Mask of the next lag
   function automatic logic [8:0] mask_step(input logic [8:0] mask, input logic [7:0] poly);
     return {mask[7:0], 1'b0} ^ (mask[8] ? mask_feedback(poly) : 9'd0);
   endfunction
 
-  // Mask squared, reduced by x^9 = feedback from the top term down
+  // Mask squared modulo the polynomial
   function automatic logic [8:0] mask_square(input logic [8:0] mask, input logic [7:0] poly);
     logic [16:0] product;
     for (int bit_index = 0; bit_index < 17; bit_index++) begin
@@ -127,52 +127,51 @@ package cumbia_pre_pkg;
   // Carry-save reduction
   // ----------------------------------------------------------------------
 
-  // Partial products of x^2 for an unsigned x of the given width:
-  // x_i 2^(2i), and x_i x_j 2^(i+j+1) for i < j
+  // Partial products of x^2
   function automatic csa_rows_t square_rows(input logic [31:0] x, input int width);
     csa_rows_t rows;
-    for (int row = 0; row < CSA_ROWS; row++) begin
-      rows[row] = '0;
-    end
+    rows = '0;
     for (int row = 0; row < width; row++) begin
-      rows[row][2*row] = x[row];
+      rows[row*CSA_WIDTH + 2*row] = x[row];
       for (int column = row + 1; column < width; column++) begin
-        rows[row][row+column+1] = x[row] & x[column];
+        rows[row*CSA_WIDTH + row + column + 1] = x[row] & x[column];
       end
     end
     return rows;
   endfunction
 
-  // Reduces the first count rows to two rows (result[0] + result[1]) with
-  // 3:2 compressors, Wallace order. count must be a constant at the call.
+  // Wallace reduction to two rows. count must be a constant at every call,
+  // because synthesis unrolls the loops.
   function automatic csa_rows_t carry_save(input csa_rows_t rows, input int count);
-    csa_rows_t level;
-    csa_rows_t next_level;
-    int        remaining;
-    int        produced;
+    csa_rows_t            level;
+    csa_rows_t            next_level;
+    logic [CSA_WIDTH-1:0] first;
+    logic [CSA_WIDTH-1:0] second;
+    logic [CSA_WIDTH-1:0] third;
+    int                   remaining;
+    int                   produced;
     level     = rows;
     remaining = count;
     while (remaining > 2) begin
-      produced = 0;
-      for (int row = 0; row < CSA_ROWS; row++) begin
-        next_level[row] = '0;
-      end
+      produced   = 0;
+      next_level = '0;
       for (int row = 0; row + 2 < remaining; row += 3) begin
-        next_level[produced]   = level[row] ^ level[row+1] ^ level[row+2];
-        next_level[produced+1] = ((level[row] & level[row+1])
-                               | (level[row] & level[row+2])
-                               | (level[row+1] & level[row+2])) << 1;
+        first  = level[row*CSA_WIDTH +: CSA_WIDTH];
+        second = level[(row+1)*CSA_WIDTH +: CSA_WIDTH];
+        third  = level[(row+2)*CSA_WIDTH +: CSA_WIDTH];
+        next_level[produced*CSA_WIDTH +: CSA_WIDTH]     = first ^ second ^ third;
+        next_level[(produced+1)*CSA_WIDTH +: CSA_WIDTH] = ((first & second) | (first & third) | (second & third)) << 1;
         produced += 2;
       end
       for (int row = (remaining / 3) * 3; row < remaining; row++) begin
-        next_level[produced] = level[row];
+        next_level[produced*CSA_WIDTH +: CSA_WIDTH] = level[row*CSA_WIDTH +: CSA_WIDTH];
         produced += 1;
       end
       level     = next_level;
       remaining = produced;
     end
     if (remaining < 2) begin
-      level[1] = '0;
+      level[CSA_WIDTH +: CSA_WIDTH] = '0;
     end
     return level;
   endfunction

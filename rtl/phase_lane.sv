@@ -113,31 +113,34 @@ module phase_lane
   logic [39:0]              sample_word;
   logic signed [9:0]        sample;
   logic signed [9:0]        sample_stage [3];
-  logic [63:0]              work_word;
-  logic [63:0]              pending_word;
+  logic [FOLD_WIDTH-1:0]    work_lower;
+  logic [FOLD_WIDTH-1:0]    pending_lower;
+  logic [FOLD_WIDTH-1:0]    pending_upper;
   logic [FOLD_WIDTH-1:0]    last_value;
   logic [1:0]               lane_phase;
 
   fold_step_t               fold_slot;
+  // F holds sign-extended values, so the top bits of each half are unused
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]              fold_read_data;
-  logic [63:0]              fold_base;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [FOLD_WIDTH-1:0]    fold_read_lower;
+  logic [FOLD_WIDTH-1:0]    fold_read_upper;
   logic [FOLD_WIDTH-1:0]    fold_half;
   logic [FOLD_WIDTH-1:0]    fold_addend;
   logic [FOLD_WIDTH-1:0]    fold_sum;
-  logic [31:0]              fold_sum_word;
-  logic [63:0]              fold_word_next;
 
+  // Phase of this lane
   assign lane_phase = rec_first_phase + LANE_OFFSET;
 
-  assign fold_step = '{
-    valid:         bcast_fold.valid,
-    first_period:  bcast_fold.first_period,
-    upper:         bcast_fold.upper,
-    last_position: bcast_fold.last_position,
-    pair_first:    bcast_fold.pair_first,
-    pair_last:     bcast_fold.pair_last
-  };
+  assign fold_step.valid         = bcast_fold.valid;
+  assign fold_step.first_period  = bcast_fold.first_period;
+  assign fold_step.upper         = bcast_fold.upper;
+  assign fold_step.last_position = bcast_fold.last_position;
+  assign fold_step.pair_first    = bcast_fold.pair_first;
+  assign fold_step.pair_last     = bcast_fold.pair_last;
 
+  // Command copy and delay to the adder
   always_ff @(posedge fold_clk) begin
     if (rst_unit) begin
       bcast_fold    <= '0;
@@ -162,16 +165,14 @@ module phase_lane
     sample_stage[2] <= sample_stage[1];
   end
 
-  // Add one sample to its half word
-  assign fold_slot        = fold_stage[2];
-  assign fold_base      = fold_slot.pair_first ? fold_read_data : work_word;
-  assign fold_half      = fold_slot.upper ? fold_base[32 +: FOLD_WIDTH] : fold_base[0 +: FOLD_WIDTH];
-  assign fold_addend    = fold_slot.first_period  ? '0
-                        : fold_slot.last_position ? last_value
-                        : fold_half;
-  assign fold_sum_word  = 32'(signed'(fold_sum));
-  assign fold_word_next = fold_slot.upper ? {fold_sum_word, fold_base[31:0]}
-                                        : {fold_base[63:32], fold_sum_word};
+  // Half-word add
+  assign fold_slot       = fold_stage[2];
+  assign fold_read_lower = fold_read_data[0 +: FOLD_WIDTH];
+  assign fold_read_upper = fold_read_data[32 +: FOLD_WIDTH];
+  assign fold_half       = fold_slot.upper ? fold_read_upper : fold_read_lower;
+  assign fold_addend     = fold_slot.first_period  ? '0
+                         : fold_slot.last_position ? last_value
+                         : fold_half;
 
   prefix_adder #(.WIDTH(FOLD_WIDTH)) u_fold_adder (
     .a         (fold_addend),
@@ -181,15 +182,18 @@ module phase_lane
     .carry_out ()
   );
 
+  // The read register still holds the pair's word when its second UI
+  // arrives, so only the new lower half is kept.
   always_ff @(posedge fold_clk) begin
     if (fold_slot.valid && fold_slot.last_position) begin
       last_value <= fold_sum;
     end
-    if (fold_slot.valid && !fold_slot.last_position) begin
-      work_word <= fold_word_next;
+    if (fold_slot.valid && !fold_slot.last_position && !fold_slot.upper) begin
+      work_lower <= fold_sum;
     end
     if (fold_slot.valid && !fold_slot.last_position && fold_slot.pair_last) begin
-      pending_word <= fold_word_next;
+      pending_lower <= fold_slot.upper ? (fold_slot.pair_first ? fold_read_lower : work_lower) : fold_sum;
+      pending_upper <= fold_slot.upper ? fold_sum : fold_read_upper;
     end
   end
 
@@ -199,7 +203,9 @@ module phase_lane
 
   logic [9:0]  sample_magnitude;
   csa_rows_t   sample_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
   csa_rows_t   sample_reduced;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [19:0] sample_partial_sum;
   logic [19:0] sample_partial_carry;
   logic [19:0] sample_square_next;
@@ -208,6 +214,7 @@ module phase_lane
   logic [1:0]  sample_square_first;
   logic [35:0] sample_energy_sum;
 
+  // Sample magnitude and square
   prefix_adder #(.WIDTH(10)) u_sample_magnitude (
     .a         (sample ^ {10{sample[9]}}),
     .b         (10'd0),
@@ -221,6 +228,7 @@ module phase_lane
     sample_reduced = carry_save(sample_rows, 10);
   end
 
+  // Valid and first flags
   always_ff @(posedge fold_clk) begin
     if (rst_unit) begin
       sample_square_valid <= '0;
@@ -240,11 +248,12 @@ module phase_lane
   );
 
   always_ff @(posedge fold_clk) begin
-    sample_partial_sum   <= sample_reduced[0][19:0];
-    sample_partial_carry <= sample_reduced[1][19:0];
+    sample_partial_sum   <= sample_reduced[19:0];
+    sample_partial_carry <= sample_reduced[CSA_WIDTH +: 20];
     sample_square        <= sample_square_next;
   end
 
+  // Accumulator
   prefix_adder #(.WIDTH(36)) u_sample_energy_adder (
     .a         (sample_square_first[1] ? 36'd0 : lane_sample_energy),
     .b         (36'(sample_square)),
@@ -268,6 +277,7 @@ module phase_lane
   logic       fold_write;
   logic [7:0] fold_address;
 
+  // Fold or first-stage access
   assign fold_hold    = lane_command.transform_mode ? ready_freeze : ~fold_advance;
   assign fold_access  = lane_command.transform_mode ? bcast_transform.fold_read
                                                     : (bcast_fold.read | bcast_fold.write);
@@ -283,7 +293,7 @@ module phase_lane
     .access     (fold_access),
     .write      (fold_write),
     .address    (fold_address),
-    .write_data (pending_word),
+    .write_data ({32'(signed'(pending_upper)), 32'(signed'(pending_lower))}),
     .read_data  (fold_read_data)
   );
 
@@ -304,32 +314,39 @@ module phase_lane
   // ----------------------------------------------------------------------
 
   logic [FIT_WIDTH-1:0]   fit_coefficient [FIT_TAPS];
-  logic [VALUE_WIDTH-1:0] fit_coefficient_total;
+  logic [VALUE_WIDTH-1:0] fit_base;
+  logic [FIT_TAPS-1:0]    victim_bits;
   csa_rows_t              fit_rows;
+  // Only the low bits of the two result rows are used
+  /* verilator lint_off UNUSEDSIGNAL */
   csa_rows_t              fit_reduced;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [VALUE_WIDTH-1:0] fit_partial_sum;
   logic [VALUE_WIDTH-1:0] fit_partial_carry;
   logic [VALUE_WIDTH-1:0] fit_total;
   logic [VALUE_WIDTH-1:0] fit_value;
 
-  // fit = 2 * (sum of the coefficients whose victim bit is set) - total
+  assign victim_bits = bcast_transform.victim_bits;
+
+  // fit = 2 * (sum of the coefficients whose victim bit is set) - total.
+  // Each selected coefficient t enters as {~t[18], t[17:0]}, which is
+  // t + 2^18, and fit_base holds 2^23 - total to take the 16 offsets
+  // of 2^19 back out modulo 2^24.
   always_comb begin
-    for (int row = 0; row < CSA_ROWS; row++) begin
-      fit_rows[row] = '0;
-    end
+    fit_rows = '0;
     for (int tap = 0; tap < FIT_TAPS; tap++) begin
-      if (bcast_transform.victim_bits[tap]) begin
-        fit_rows[tap][VALUE_WIDTH-1:0] = VALUE_WIDTH'(signed'(fit_coefficient[tap])) << 1;
-      end
+      logic [FIT_WIDTH-1:0] selected;
+      selected = victim_bits[tap] ? fit_coefficient[tap] : '0;
+      fit_rows[tap*CSA_WIDTH + 1 +: FIT_WIDTH] = {~selected[FIT_WIDTH-1], selected[FIT_WIDTH-2:0]};
     end
-    fit_rows[FIT_TAPS][VALUE_WIDTH-1:0] = ~fit_coefficient_total;
-    fit_rows[0][0]                      = 1'b1;
+    fit_rows[FIT_TAPS*CSA_WIDTH +: VALUE_WIDTH] = fit_base;
     fit_reduced = carry_save(fit_rows, FIT_TAPS + 1);
   end
 
+  // Carry-save and final sum
   always_ff @(posedge transform_clk) begin
-    fit_partial_sum   <= fit_reduced[0][VALUE_WIDTH-1:0];
-    fit_partial_carry <= fit_reduced[1][VALUE_WIDTH-1:0];
+    fit_partial_sum   <= fit_reduced[VALUE_WIDTH-1:0];
+    fit_partial_carry <= fit_reduced[CSA_WIDTH +: VALUE_WIDTH];
     fit_value         <= fit_total;
   end
 
@@ -352,6 +369,7 @@ module phase_lane
   logic [VALUE_WIDTH-1:0] value;
   logic [VALUE_WIDTH-1:0] value_history [3];
 
+  // y less the fit
   assign position_word = bcast_transform.position_upper ? fold_read_data[32 +: VALUE_WIDTH]
                                                         : fold_read_data[0 +: VALUE_WIDTH];
   assign position_y    = bcast_transform.position_last ? VALUE_WIDTH'(signed'(last_value))
@@ -366,6 +384,7 @@ module phase_lane
     .carry_out ()
   );
 
+  // Values for the merge three slots later
   always_ff @(posedge transform_clk) begin
     value            <= position_value;
     value_history[0] <= value;
@@ -388,6 +407,7 @@ module phase_lane
   logic [31:0] butterfly_upper;
   logic [31:0] merge_value;
 
+  // Operand select
   always_comb begin
     merge_value    = 32'(signed'(value));
     operand_x      = a_word;
@@ -412,11 +432,10 @@ module phase_lane
         subtract_lower = 1'b1;
         subtract_upper = 1'b1;
       end
-      default: begin
-      end
     endcase
   end
 
+  // Two half-word adders
   prefix_adder #(.WIDTH(32)) u_butterfly_lower (
     .a         (operand_x[31:0]),
     .b         (operand_y[31:0] ^ {32{subtract_lower}}),
@@ -433,6 +452,7 @@ module phase_lane
     .carry_out ()
   );
 
+  // Pair words A and B
   always_ff @(posedge capture_a_clk) begin
     a_word <= sum_read_data;
   end
@@ -466,9 +486,12 @@ module phase_lane
   logic [31:0] difference_next;
   logic [31:0] difference;
 
+  // S from word 0
   always_ff @(posedge index0_clk) begin
     index0_value <= sum_read_data[31:0];
   end
+
+  // Difference of the lag
 
   assign readout_word = bcast_transform.readout_upper ? sum_read_data[63:32] : sum_read_data[31:0];
 
@@ -494,8 +517,9 @@ module phase_lane
   logic [FIT_WIDTH-1:0]   coefficient_added;
   logic                   coefficient_add;
   logic                   coefficient_reset;
-  logic [VALUE_WIDTH-1:0] coefficient_total_next;
+  logic [VALUE_WIDTH-1:0] fit_base_next;
 
+  // Rounding
   assign coefficient_floor = difference[9 +: FIT_WIDTH];
   assign coefficient_round = difference[8] & ((|difference[7:0]) | coefficient_floor[0]);
   prefix_adder #(.WIDTH(FIT_WIDTH)) u_coefficient_round (
@@ -506,6 +530,7 @@ module phase_lane
     .carry_out ()
   );
 
+  // Capture
   always_ff @(posedge coefficient_clk) begin
     if (bcast_transform.fit_clear) begin
       for (int tap = 0; tap < FIT_TAPS; tap++) begin
@@ -516,7 +541,7 @@ module phase_lane
     end
   end
 
-  // The total is summed one cycle after the capture, to keep the rounding
+  // The base is updated one cycle after the capture, to keep the rounding
   // and the sum out of one stage.
   always_ff @(posedge transform_clk) begin
     if (rst_unit) begin
@@ -532,19 +557,21 @@ module phase_lane
     coefficient_added <= coefficient;
   end
 
-  prefix_adder #(.WIDTH(VALUE_WIDTH)) u_coefficient_total_adder (
-    .a         (fit_coefficient_total),
-    .b         (VALUE_WIDTH'(signed'(coefficient_added))),
-    .carry_in  (1'b0),
-    .sum       (coefficient_total_next),
+  // Base update
+
+  prefix_adder #(.WIDTH(VALUE_WIDTH)) u_fit_base_adder (
+    .a         (fit_base),
+    .b         (~VALUE_WIDTH'(signed'(coefficient_added))),
+    .carry_in  (1'b1),
+    .sum       (fit_base_next),
     .carry_out ()
   );
 
   always_ff @(posedge transform_clk) begin
     if (coefficient_reset) begin
-      fit_coefficient_total <= '0;
+      fit_base <= VALUE_WIDTH'(1 << (VALUE_WIDTH - 1));
     end else if (coefficient_add) begin
-      fit_coefficient_total <= coefficient_total_next;
+      fit_base <= fit_base_next;
     end
   end
 
@@ -552,19 +579,26 @@ module phase_lane
   // Tap scaler, magnitude and Booth digits
   // ----------------------------------------------------------------------
 
-  logic        difference_negative;
-  logic [31:0] difference_magnitude;
-  logic [26:0] scaled_operand;
-  logic [27:0] operand_extended;
-  logic [13:0] booth_negative;
-  logic [13:0] booth_one;
-  logic [13:0] booth_two;
-  logic [13:0] booth_negative_next;
-  logic [13:0] booth_one_next;
-  logic [13:0] booth_two_next;
-  logic        tap_negative [3];
+  localparam int DIGITS = 10;
 
-  assign difference_negative  = difference[31];
+  logic              difference_negative;
+  logic [31:0]       difference_magnitude;
+  logic [26:0]       scaled_operand;
+  logic [30:0]       operand_extended;
+  logic [DIGITS-1:0] booth_negative;
+  logic [DIGITS-1:0] booth_one;
+  logic [DIGITS-1:0] booth_two;
+  logic [DIGITS-1:0] booth_three;
+  logic [DIGITS-1:0] booth_four;
+  logic [DIGITS-1:0] booth_negative_next;
+  logic [DIGITS-1:0] booth_one_next;
+  logic [DIGITS-1:0] booth_two_next;
+  logic [DIGITS-1:0] booth_three_next;
+  logic [DIGITS-1:0] booth_four_next;
+  logic              tap_negative [3];
+
+  assign difference_negative = difference[31];
+
   prefix_adder #(.WIDTH(32)) u_difference_magnitude (
     .a         (difference ^ {32{difference_negative}}),
     .b         (32'd0),
@@ -576,26 +610,33 @@ module phase_lane
   // Magnitudes from 2^26 upwards saturate the tap for every N, so the
   // multiplier operand is limited to 2^26.
   assign scaled_operand   = (|difference_magnitude[31:26]) ? 27'(1 << 26) : {1'b0, difference_magnitude[25:0]};
-  assign operand_extended = {1'b0, scaled_operand};
+  assign operand_extended = {3'b000, scaled_operand, 1'b0};
 
+  // Radix-8 digits -4 b2 + 2 b1 + b0 + b(-1). The top digit is never
+  // negative, because the operand is unsigned.
   always_comb begin
-    for (int digit = 0; digit < 14; digit++) begin
-      logic high;
-      logic middle;
-      logic low;
-      high   = operand_extended[2*digit+1];
-      middle = operand_extended[2*digit];
-      low    = (digit == 0) ? 1'b0 : operand_extended[2*digit-1];
-      booth_negative_next[digit] = high & ~(middle & low);
-      booth_one_next[digit]      = middle ^ low;
-      booth_two_next[digit]      = (high & ~middle & ~low) | (~high & middle & low);
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      logic [3:0] group;
+      logic       sign;
+      logic [2:0] size;
+      group = operand_extended[3*digit +: 4];
+      sign  = group[3] & ~(&group[2:0]);
+      size  = group[2:0] ^ {3{group[3]}};
+      booth_negative_next[digit] = sign;
+      booth_one_next[digit]      = ~size[2] & (size[1] ^ size[0]);
+      booth_two_next[digit]      = (~size[2] & size[1] & size[0]) | (size[2] & ~size[1] & ~size[0]);
+      booth_three_next[digit]    = size[2] & (size[1] ^ size[0]);
+      booth_four_next[digit]     = size[2] & size[1] & size[0];
     end
   end
 
+  // Digit registers
   always_ff @(posedge transform_clk) begin
     booth_negative  <= booth_negative_next;
     booth_one       <= booth_one_next;
     booth_two       <= booth_two_next;
+    booth_three     <= booth_three_next;
+    booth_four      <= booth_four_next;
     tap_negative[0] <= difference_negative;
   end
 
@@ -603,13 +644,29 @@ module phase_lane
   // Tap scaler, product rows
   // ----------------------------------------------------------------------
 
-  // Each Booth row is {~negative, row bits} less 2^38, and the -2^38 of
-  // every row is summed into one constant row.
+  // 3R of the record's reciprocal
+  logic [38:0] reciprocal_triple;
+  logic [38:0] reciprocal_triple_next;
+
+  prefix_adder #(.WIDTH(39)) u_reciprocal_triple (
+    .a         ({2'b00, rec_reciprocal}),
+    .b         ({1'b0, rec_reciprocal, 1'b0}),
+    .carry_in  (1'b0),
+    .sum       (reciprocal_triple_next),
+    .carry_out ()
+  );
+
+  always_ff @(posedge transform_clk) begin
+    reciprocal_triple <= reciprocal_triple_next;
+  end
+
+  // Each row is {~negative, row bits} less 2^39, and the -2^39 of every
+  // row is summed into one constant row.
   function automatic logic [63:0] booth_constant();
     logic [63:0] total;
     total = '0;
-    for (int digit = 0; digit < 14; digit++) begin
-      total = total - (64'd1 << (38 + 2 * digit));
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (64'd1 << (39 + 3 * digit));
     end
     return total;
   endfunction
@@ -617,33 +674,35 @@ module phase_lane
   localparam logic [63:0] BOOTH_CONSTANT = booth_constant();
 
   csa_rows_t   product_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
   csa_rows_t   product_reduced;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [62:0] product_partial_sum;
   logic [62:0] product_partial_carry;
 
   always_comb begin
-    for (int row = 0; row < CSA_ROWS; row++) begin
-      product_rows[row] = '0;
-    end
-    for (int digit = 0; digit < 14; digit++) begin
-      logic [37:0] selected;
-      logic [38:0] row_value;
-      selected  = booth_one[digit] ? {1'b0, rec_reciprocal}
-                : booth_two[digit] ? {rec_reciprocal, 1'b0}
-                : 38'd0;
-      row_value = {~booth_negative[digit], selected ^ {38{booth_negative[digit]}}};
-      product_rows[digit] = product_rows[digit] | (64'(row_value) << (2 * digit));
+    product_rows = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      logic [38:0] selected;
+      logic [39:0] row_value;
+      selected  = ({39{booth_one[digit]}}   & {2'b00, rec_reciprocal})
+                | ({39{booth_two[digit]}}   & {1'b0, rec_reciprocal, 1'b0})
+                | ({39{booth_three[digit]}} & reciprocal_triple)
+                | ({39{booth_four[digit]}}  & {rec_reciprocal, 2'b00});
+      row_value = {~booth_negative[digit], selected ^ {39{booth_negative[digit]}}};
+      product_rows[digit*CSA_WIDTH +: CSA_WIDTH] = 64'(row_value) << (3 * digit);
       if (digit > 0) begin
-        product_rows[digit][2*digit-2] = booth_negative[digit-1];
+        product_rows[digit*CSA_WIDTH + 3*digit - 3] = booth_negative[digit-1];
       end
     end
-    product_rows[14] = BOOTH_CONSTANT;
-    product_reduced  = carry_save(product_rows, 15);
+    product_rows[DIGITS*CSA_WIDTH +: CSA_WIDTH] = BOOTH_CONSTANT;
+    product_reduced      = carry_save(product_rows, DIGITS + 1);
   end
 
+  // Carry-save result
   always_ff @(posedge transform_clk) begin
-    product_partial_sum   <= product_reduced[0][62:0];
-    product_partial_carry <= product_reduced[1][62:0];
+    product_partial_sum   <= product_reduced[62:0];
+    product_partial_carry <= product_reduced[CSA_WIDTH +: 63];
     tap_negative[1]       <= tap_negative[0];
   end
 
@@ -667,9 +726,11 @@ module phase_lane
     .carry_out ()
   );
 
-  // The product is 2|S - r| / N in units of 2^-35. Its error is below
-  // 2^-9, so bit 34 and bits 33:26 tell below, at and above one half
-  // exactly, for every N up to 256.
+  // The product is 2|S - r| / N in units of 2^-35, high by less than
+  // 2^-9 because R = ceil(2^36 / N). A true remainder of exactly one half
+  // (even N) shows as bit 34 set and bits 33:26 clear, and no other
+  // remainder comes within 2^-9 of one half for N up to 256, so these bits
+  // replace the remainder correction.
   always_ff @(posedge transform_clk) begin
     quotient        <= product[62:35];
     quotient_half   <= product[34];
@@ -690,6 +751,7 @@ module phase_lane
   logic [19:0] tap;
   logic [19:0] tap_delay;
 
+  // Round half to even
   assign round_up          = quotient_half & (quotient_sticky | quotient[0]);
   assign saturated         = |rounded_magnitude[27:19];
 
@@ -710,6 +772,7 @@ module phase_lane
     .carry_out ()
   );
 
+  // Saturation
   always_comb begin
     if (saturated) begin
       tap_next       = tap_negative[2] ? 20'h80000 : 20'h7FFFF;
@@ -721,13 +784,15 @@ module phase_lane
   end
 
   // ----------------------------------------------------------------------
-  // Squarer, shared by sq(H) and the sum of y^2
+  // Squarer for sq(H) and the sum of y^2
   // ----------------------------------------------------------------------
 
   logic [19:0]            value_magnitude;
   logic [19:0]            square_input;
   csa_rows_t              squarer_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
   csa_rows_t              square_reduced;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [38:0]            square_partial_sum;
   logic [38:0]            square_partial_carry;
   logic [38:0]            square_next;
@@ -744,11 +809,13 @@ module phase_lane
     .carry_out ()
   );
 
+  // Squarer input, y during the first stage
   always_ff @(posedge transform_clk) begin
     tap          <= tap_next;
     square_input <= bcast_transform.energy_valid ? value_magnitude : magnitude_next;
   end
 
+  // Energy flags
   always_ff @(posedge transform_clk) begin
     if (rst_unit) begin
       energy_valid_delay <= '0;
@@ -759,14 +826,15 @@ module phase_lane
     end
   end
 
+  // Partial products
   always_comb begin
     squarer_rows   = square_rows(32'(square_input), 20);
     square_reduced = carry_save(squarer_rows, 20);
   end
 
   always_ff @(posedge transform_clk) begin
-    square_partial_sum   <= square_reduced[0][38:0];
-    square_partial_carry <= square_reduced[1][38:0];
+    square_partial_sum   <= square_reduced[38:0];
+    square_partial_carry <= square_reduced[CSA_WIDTH +: 39];
     tap_delay            <= tap;
   end
 
@@ -778,6 +846,7 @@ module phase_lane
     .carry_out ()
   );
 
+  // Output registers
   always_ff @(posedge transform_clk) begin
     square_value <= square_next;
     lane_tap     <= tap_delay;
@@ -785,6 +854,7 @@ module phase_lane
 
   assign lane_square = square_value[38:10];
 
+  // Sum of y^2
   prefix_adder #(.WIDTH(44)) u_fold_energy_adder (
     .a         (energy_clear_delay[2] ? 44'd0 : lane_fold_energy),
     .b         (44'(square_value)),

@@ -58,7 +58,8 @@ module sram_256x64 (
   end
 
   // A held access waits in the registers and runs in the first cycle
-  // without hold, so the macro sees every access exactly once.
+  // without hold. The AND is the only gate between a register and a
+  // macro pin.
   assign chip_enable = macro_enable & ~hold;
 
   fakeram_256x64 u_macro (
@@ -74,6 +75,7 @@ module sram_256x64 (
   // Read buffer
   // ----------------------------------------------------------------------
 
+  // Read in flight
   always_ff @(posedge clk) begin
     if (rst_unit) begin
       read_returning <= 1'b0;
@@ -88,6 +90,7 @@ module sram_256x64 (
   assign skid_load = hold & read_returning;
   assign read_load = ~hold & (read_returning | skid_full);
 
+  // Skid entry
   always_ff @(posedge clk) begin
     if (rst_unit) begin
       skid_full <= 1'b0;
@@ -109,6 +112,7 @@ module sram_256x64 (
     skid_data <= macro_read_data;
   end
 
+  // Read register
   clock_gate u_gate_read (
     .clk         (clk),
     .enable      (read_load | rst_unit),
@@ -121,7 +125,7 @@ module sram_256x64 (
   end
 
   // Hazard checks
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_unit) begin
       assert (!(skid_load && skid_full))
         else $error("sram_256x64: skid written while full");

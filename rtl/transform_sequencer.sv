@@ -113,6 +113,7 @@ module transform_sequencer
   logic          transforms_finished;
   logic          bcast_transform_mode;
 
+  // Acceptance and UI count
   assign record_accept  = ui_valid & ui_start & ui_locked & (record_state == RECORD_IDLE);
   assign abandon        = (record_state == RECORD_FOLD) & lock_restart;
   assign record_ui      = ui_valid & (record_accept | ((record_state == RECORD_FOLD) & ~lock_restart));
@@ -121,6 +122,7 @@ module transform_sequencer
   assign last_ui        = record_ui & (current_ui == 9'(LAST_POSITION))
                         & ({1'b0, current_period} == rec_periods - 9'd1);
 
+  // Record state
   always_comb begin
     record_state_next = record_state;
     case (record_state)
@@ -157,6 +159,7 @@ module transform_sequencer
     endcase
   end
 
+  // Status and broadcast mode
   always_ff @(posedge clk) begin
     if (rst_unit) begin
       record_state         <= RECORD_IDLE;
@@ -196,6 +199,7 @@ module transform_sequencer
   logic                       fold_write;
   logic [ADDRESS_WIDTH-1:0]   fold_write_address;
 
+  // Pairing
   assign position      = ui_position;
   assign position_odd  = position[0];
   assign position_last = position == 9'(LAST_POSITION);
@@ -208,10 +212,12 @@ module transform_sequencer
   assign fold_read  = record_ui & pair_first;
 
   // A pair's write goes out four slots after its last UI, or five when the
-  // fourth slot reads. Two read slots are never adjacent inside a record.
+  // fourth slot reads. Two read slots are adjacent only at a record's start,
+  // when no write is pending.
   assign fold_write         = (pending_valid[4] & ~fold_read) | pending_valid[5];
   assign fold_write_address = pending_valid[5] ? pending_address[5] : pending_address[4];
 
+  // Fold command
   always_comb begin
     fold_next               = '0;
     fold_next.valid         = record_ui;
@@ -226,6 +232,7 @@ module transform_sequencer
     fold_next.address       = fold_read ? position[8:1] : fold_write_address;
   end
 
+  // Command register, pending writes and counters
   always_ff @(posedge fold_clk) begin
     if (rst_unit) begin
       bcast_fold    <= '0;
@@ -243,6 +250,16 @@ module transform_sequencer
         ui_count     <= (current_ui == 9'(LAST_POSITION)) ? 9'd0 : current_ui + 9'd1;
         period_count <= current_period + 8'(current_ui == 9'(LAST_POSITION));
       end
+    end
+  end
+
+  // Hazard checks
+  always @(posedge fold_clk) begin
+    if (!rst_unit) begin
+      assert (!(pending_valid[4] && pending_valid[5]))
+        else $error("transform_sequencer: two fold writes due in one slot");
+      assert (!(pending_valid[5] && fold_read))
+        else $error("transform_sequencer: deferred fold write meets a read");
     end
   end
 
@@ -286,6 +303,7 @@ module transform_sequencer
   logic [4:0]  aggressor_length;
   logic        setup_first;
 
+  // Fields of the current transform
   assign aggressor        = transform_index - 2'd1;
   assign aggressor_poly   = rec_agg_poly[9*aggressor +: 9];
   assign aggressor_state  = rec_agg_state[9*aggressor +: 9];
@@ -322,9 +340,17 @@ module transform_sequencer
   logic [15:0]         window_delay;
   decision_t           decision;
   decision_t           decision_delay [4:1];
+  decision_kind_t      decision_kind [4:1];
+  // Each stage of the delay line uses only some fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  decision_t           decision_values;
+  decision_t           decision_access;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                position_pending;
   logic                first_done;
 
+  // Decision of the slot: the merge write of a second arrival three slots
+  // back, else the next position
   assign position_pending = first_position <= 10'(LAST_POSITION);
   assign first_done       = ~position_pending & ~(|second_history);
 
@@ -335,7 +361,11 @@ module transform_sequencer
         decision.kind  = DECISION_MERGE;
         decision.index = index_history[2];
       end else if (position_pending) begin
-        decision.kind  = arrived[first_state[8:1]] ? DECISION_SECOND : DECISION_FIRST;
+        if (arrived[first_state[8:1]]) begin
+          decision.kind = DECISION_SECOND;
+        end else begin
+          decision.kind = DECISION_FIRST;
+        end
         decision.index = first_state;
         decision.upper = first_position[0];
         decision.last  = first_position == 10'(LAST_POSITION);
@@ -344,19 +374,30 @@ module transform_sequencer
     end
   end
 
+  assign decision_values = decision_delay[3];
+  assign decision_access = decision_delay[4];
+
+  // Decision delay line, with only the kinds reset
   always_ff @(posedge transform_clk) begin
     if (rst_unit) begin
       second_history <= '0;
       for (int stage = 1; stage <= 4; stage++) begin
-        decision_delay[stage] <= '0;
+        decision_kind[stage] <= DECISION_NONE;
       end
     end else begin
-      second_history    <= {second_history[1:0], decision.kind == DECISION_SECOND};
-      decision_delay[1] <= decision;
-      decision_delay[2] <= decision_delay[1];
-      decision_delay[3] <= decision_delay[2];
-      decision_delay[4] <= decision_delay[3];
+      second_history   <= {second_history[1:0], decision.kind == DECISION_SECOND};
+      decision_kind[1] <= decision.kind;
+      decision_kind[2] <= decision_kind[1];
+      decision_kind[3] <= decision_kind[2];
+      decision_kind[4] <= decision_kind[3];
     end
+  end
+
+  always_ff @(posedge transform_clk) begin
+    decision_delay[1] <= decision;
+    decision_delay[2] <= decision_delay[1];
+    decision_delay[3] <= decision_delay[2];
+    decision_delay[4] <= decision_delay[3];
   end
 
   always_ff @(posedge transform_clk) begin
@@ -366,6 +407,7 @@ module transform_sequencer
     window_delay     <= victim_window;
   end
 
+  // Position, index and first-arrival map
   always_ff @(posedge transform_clk) begin
     if (setup_first) begin
       first_position <= '0;
@@ -401,6 +443,7 @@ module transform_sequencer
   assign inplace_low  = ((ADDRESS_WIDTH'(inplace_pair) & ~low_mask) << 1) | (ADDRESS_WIDTH'(inplace_pair) & low_mask);
   assign inplace_high = inplace_low | (ADDRESS_WIDTH'(1) << inplace_stage);
 
+  // Stage, pair and slot counters
   always_ff @(posedge transform_clk) begin
     if (rst_unit) begin
       inplace_stage   <= '0;
@@ -423,6 +466,7 @@ module transform_sequencer
     end
   end
 
+  // Pair being written
   always_ff @(posedge transform_clk) begin
     if (inplace_phase == 2'd3) begin
       previous_low  <= inplace_low;
@@ -444,6 +488,7 @@ module transform_sequencer
   logic [3:0] power_bit;
   logic       power_busy;
 
+  // Square and multiply, exponent bits from the top
   assign power_squared = mask_square(power_value, power_poly);
 
   always_ff @(posedge transform_clk) begin
@@ -499,8 +544,16 @@ module transform_sequencer
   logic           readout_final;
   readout_entry_t readout_entry;
   readout_entry_t readout_delay [READOUT_DEPTH:1];
+  logic           readout_live [READOUT_DEPTH:1];
+  // Each tap of the delay line uses only some fields
+  /* verilator lint_off UNUSEDSIGNAL */
+  readout_entry_t readout_difference;
+  readout_entry_t readout_capture;
+  readout_entry_t readout_output;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic           readout_busy;
 
+  // Windows of the re-read
   assign reread_offset = readout_count[4:0];
   assign fit_offset    = reread_offset - (5'd15 - 5'(rec_victim_pre));
   assign window_low    = 5'd15 - 5'(rec_isi_pre);
@@ -508,6 +561,7 @@ module transform_sequencer
   assign cursor_start  = (cursor_lag >= 9'd15) ? cursor_lag - 9'd15 : cursor_lag + 9'd496;
   assign readout_final = readout_count == readout_length - 9'd1;
 
+  // Entry of the slot
   always_comb begin
     readout_entry = '0;
     if (step == STEP_INDEX0) begin
@@ -531,27 +585,40 @@ module transform_sequencer
     end
   end
 
+  // Delay line to the lane outputs. Only the live bit of each entry is
+  // reset, and every flag of an entry is taken with it.
   always_ff @(posedge transform_clk) begin
     if (rst_unit) begin
       for (int stage = 1; stage <= READOUT_DEPTH; stage++) begin
-        readout_delay[stage] <= '0;
+        readout_live[stage] <= 1'b0;
       end
     end else begin
-      readout_delay[1] <= readout_entry;
+      readout_live[1] <= readout_entry.tap | readout_entry.capture_index0;
       for (int stage = 2; stage <= READOUT_DEPTH; stage++) begin
-        readout_delay[stage] <= readout_delay[stage-1];
+        readout_live[stage] <= readout_live[stage-1];
       end
     end
   end
+
+  always_ff @(posedge transform_clk) begin
+    readout_delay[1] <= readout_entry;
+    for (int stage = 2; stage <= READOUT_DEPTH; stage++) begin
+      readout_delay[stage] <= readout_delay[stage-1];
+    end
+  end
+
+  assign readout_difference = readout_delay[3];
+  assign readout_capture    = readout_delay[4];
+  assign readout_output     = readout_delay[READOUT_DEPTH];
 
   always_comb begin
     readout_busy = 1'b0;
     for (int stage = 1; stage <= READOUT_DEPTH; stage++) begin
-      readout_busy = readout_busy | readout_delay[stage].tap | readout_delay[stage].capture_index0;
+      readout_busy = readout_busy | readout_live[stage];
     end
   end
 
-  // Victim data bits of the span, d(-k_j) = bit 0 of u[k_j]
+  // Victim bits of the span, d(-k_j) = bit 0 of u[k_j]
   always_ff @(posedge transform_clk) begin
     if ((step == STEP_READOUT) && (readout_kind == KIND_REREAD)
         && (reread_offset >= 5'd15 - 5'(rec_victim_pre)) && (fit_offset < 5'd16)) begin
@@ -596,7 +663,11 @@ module transform_sequencer
         end
       end
       STEP_INDEX0: begin
-        step_next = (readout_length == 9'd0) ? STEP_READOUT_TAIL : STEP_READOUT;
+        if (readout_length == 9'd0) begin
+          step_next = STEP_READOUT_TAIL;
+        end else begin
+          step_next = STEP_READOUT;
+        end
       end
       STEP_READOUT: begin
         if (readout_final) begin
@@ -605,7 +676,11 @@ module transform_sequencer
       end
       STEP_READOUT_TAIL: begin
         if (!readout_busy) begin
-          step_next = (readout_kind == KIND_MAIN) ? STEP_CURSOR : STEP_NEXT;
+          if (readout_kind == KIND_MAIN) begin
+            step_next = STEP_CURSOR;
+          end else begin
+            step_next = STEP_NEXT;
+          end
         end
       end
       STEP_CURSOR: begin
@@ -642,6 +717,7 @@ module transform_sequencer
     endcase
   end
 
+  // Step register and transform index
   always_ff @(posedge transform_clk) begin
     if (rst_unit) begin
       step            <= STEP_IDLE;
@@ -704,31 +780,33 @@ module transform_sequencer
 
   assign fit_active = transform_index != 2'd0;
 
+  // Command of the slot
+
   always_comb begin
     transform_next = '0;
 
-    // First stage: F read now, victim bits one slot later, values three
-    // slots later and the P access four slots later
+    // First stage: F read, victim bits one slot later, values three slots
+    // later and the P access four slots later
     if ((decision.kind == DECISION_FIRST) || (decision.kind == DECISION_SECOND)) begin
       transform_next.fold_read    = ~decision.upper & ~decision.last;
       transform_next.fold_address = first_position[8:1];
     end
     transform_next.victim_bits    = window_delay;
-    transform_next.position_upper = decision_delay[3].upper;
-    transform_next.position_last  = decision_delay[3].last;
+    transform_next.position_upper = decision_values.upper;
+    transform_next.position_last  = decision_values.last;
     transform_next.fit_enable     = fit_active;
-    case (decision_delay[4].kind)
+    case (decision_kind[4])
       DECISION_FIRST: begin
         transform_next.sum_access   = 1'b1;
         transform_next.sum_write    = 1'b1;
         transform_next.write_source = WRITE_FIRST;
         transform_next.energy_valid = ~fit_active;
-        transform_next.energy_clear = ~fit_active & decision_delay[4].first;
+        transform_next.energy_clear = ~fit_active & decision_access.first;
       end
       DECISION_SECOND: begin
         transform_next.sum_access   = 1'b1;
         transform_next.energy_valid = ~fit_active;
-        transform_next.energy_clear = ~fit_active & decision_delay[4].first;
+        transform_next.energy_clear = ~fit_active & decision_access.first;
       end
       DECISION_MERGE: begin
         transform_next.sum_access   = 1'b1;
@@ -738,12 +816,12 @@ module transform_sequencer
       default: begin
       end
     endcase
-    if (decision_delay[4].kind != DECISION_NONE) begin
-      transform_next.sum_address  = decision_delay[4].index[8:1];
-      transform_next.negate_upper = decision_delay[4].index[0];
+    if (decision_kind[4] != DECISION_NONE) begin
+      transform_next.sum_address  = decision_access.index[8:1];
+      transform_next.negate_upper = decision_access.index[0];
     end
 
-    // In-place stages: R R W W, with the writes of the previous pair
+    // In-place stages, R R W W
     if (step == STEP_INPLACE) begin
       case (inplace_phase)
         2'd0: begin
@@ -771,7 +849,7 @@ module transform_sequencer
       endcase
     end
 
-    // Readout: P read now, difference three slots later, fit capture four
+    // Readout: P read, difference three slots later, capture four
     if (step == STEP_INDEX0) begin
       transform_next.sum_access  = 1'b1;
       transform_next.sum_address = '0;
@@ -781,12 +859,13 @@ module transform_sequencer
       transform_next.sum_address = readout_mask[8:1];
       transform_next.fit_clear   = (readout_kind == KIND_REREAD) && (readout_count == 9'd0);
     end
-    transform_next.capture_index0 = readout_delay[3].capture_index0;
-    transform_next.readout_upper  = readout_delay[3].upper;
-    transform_next.fit_capture    = readout_delay[4].fit_capture;
-    transform_next.fit_index      = readout_delay[4].fit_index;
+    transform_next.capture_index0 = readout_live[3] & readout_difference.capture_index0;
+    transform_next.readout_upper  = readout_difference.upper;
+    transform_next.fit_capture    = readout_live[4] & readout_capture.fit_capture;
+    transform_next.fit_index      = readout_capture.fit_index;
   end
 
+  // Command register
   always_ff @(posedge transform_clk) begin
     if (rst_unit) begin
       bcast_transform <= '0;
@@ -795,12 +874,10 @@ module transform_sequencer
     end
   end
 
-  assign lane_command = '{
-    fold:           bcast_fold,
-    transform:      bcast_transform,
-    drain:          bcast_drain,
-    transform_mode: bcast_transform_mode
-  };
+  assign lane_command.fold           = bcast_fold;
+  assign lane_command.transform      = bcast_transform;
+  assign lane_command.drain          = bcast_drain;
+  assign lane_command.transform_mode = bcast_transform_mode;
 
   // ----------------------------------------------------------------------
   // Tap outputs
@@ -808,7 +885,7 @@ module transform_sequencer
 
   logic tap_final;
 
-  assign tap_final = readout_delay[READOUT_DEPTH].final_entry;
+  assign tap_final = readout_live[READOUT_DEPTH] & readout_output.final_entry;
 
   always_ff @(posedge transform_clk) begin
     if (rst_unit) begin
@@ -817,12 +894,18 @@ module transform_sequencer
       tap_lag       <= '0;
       tap_in_window <= 1'b0;
       tap_last      <= 1'b0;
+    end else if (readout_live[READOUT_DEPTH]) begin
+      tap_valid     <= readout_output.tap;
+      tap_kind      <= readout_output.kind;
+      tap_lag       <= readout_output.lag;
+      tap_in_window <= readout_output.in_window;
+      tap_last      <= readout_output.last;
     end else begin
-      tap_valid     <= readout_delay[READOUT_DEPTH].tap;
-      tap_kind      <= readout_delay[READOUT_DEPTH].kind;
-      tap_lag       <= readout_delay[READOUT_DEPTH].lag;
-      tap_in_window <= readout_delay[READOUT_DEPTH].in_window;
-      tap_last      <= readout_delay[READOUT_DEPTH].last;
+      tap_valid     <= 1'b0;
+      tap_kind      <= '0;
+      tap_lag       <= '0;
+      tap_in_window <= 1'b0;
+      tap_last      <= 1'b0;
     end
   end
 
