@@ -126,3 +126,75 @@ before using it. The gap freeze is the stage-2 ``ui_valid`` register,
 inverted. Registers on these nets and the broadcast registers carry the
 stems ``ready_freeze``, ``gap_freeze`` and ``bcast_`` in their names, so
 that the ``stall_broadcast`` path group finds them.
+
+4 Engine Pipelines
+==================
+
+Slot s is the cycle in which the sequencer's broadcast register holds a
+command. The lane's copy holds it in slot s + 1, the SRAM wrapper's
+input registers in s + 2, and read data is in the wrapper's read
+register in s + 4. The lane command is 72 bits: 17 for the fold and 53
+for the transform (``rtl/cumbia_pre_pkg.sv``).
+
+The pipelines of the transform steps are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - Pipeline
+   * - Fold
+     - F word read before the first sample of its pair, add four slots after the command, write-back four or five slots after the pair's last sample. Position 510 lives in a lane register.
+   * - Permuted first stage
+     - F read in s, victim bits in s + 1, y' in s + 3, P write or read in s + 4, merge write in s + 7. A slot whose merge falls due takes no new position. The first arrival at a word is always a plain write issued before the second arrival's read, and the single-port accesses run in issue order, so there is no read-after-write hazard.
+   * - In-place stages
+     - Groups of four slots: read w, read w', then the two writes of the previous pair. A is captured in s + 3, B in s + 4, the sum written in s + 6 and the difference in s + 7. Pairs run in rising address order, so a stage turn costs no cycle.
+   * - Readout and re-read
+     - Read in s, S - r in s + 3, tap and square at the lane outputs in s + 11. The readout mask of a window start is computed by square-and-multiply in nine cycles.
+   * - Scaler
+     - Radix-8 Booth multiply of \|2(S - r)\| by ceil(2^36 / N) over three stages. Bits 34:26 of the product decide whether the remainder is below, at or above one half, exactly for every N up to 256, so no correction step is needed.
+
+The measured cycles of a main transform with ``res_ready`` high are
+given below (workload run).
+
+=======================================  ======
+Step                                     Cycles
+=======================================  ======
+Permuted first stage and its tail        772
+In-place stages 2 to 9                   4,100
+Read of word 0 (S)                       1
+Readout and its tail                     523
+Cursor wait, mask computation            12 to 15
+Re-read and its tail                     44
+Total                                    5,455
+=======================================  ======
+
+An aggressor transform with a 16-lag window takes about 4,902 cycles.
+
+5 Freeze Groups and Clock Gates
+===============================
+
+Each register group takes one freeze through its clock gate, and reset
+forces every gate enable on. The groups are as follows.
+
+- Gap freeze (enabled by a UI or the drain after the last UI): the
+  sequencer's fold generator and UI counters, the fold broadcast
+  register, and the lane's fold pipeline, position-510 register and Q.
+- Ready freeze: the sequencer's step machine, address generators,
+  transform broadcast register, tap outputs and ``summary_start``, and
+  every other lane register, including the sum of y\ :sup:`2` and the
+  P wrapper.
+- F wrapper: the gap freeze during the fold and the ready freeze during
+  the transforms. The wrapper holds no access at the switch.
+- Ungated: the record state machine, the drain and mode broadcast
+  registers, the cycle counter, the wrappers' read-in-flight and skid
+  flags, the port registers, the output registers and the ready freeze
+  register.
+
+A lane holds 12 clock gates (fold, transform, two operand captures,
+coefficients, S, and the input, read and skid registers of each
+wrapper), the sequencer two and the result unit three. The macros take
+the freeze on their chip enable, through one AND gate after the
+wrapper's enable register, because a registered enable would act one
+cycle late and leave two reads in flight.

@@ -19,7 +19,7 @@ The acquisition stream enters on the west edge, one 44-bit word per
 cycle with no backpressure, and leaves unchanged on the east edge five
 cycles later for the trace memory. Inside, a pattern lock finds the
 position of every unit interval (UI) in the 511-UI PRBS9 period. On a
-record start, ``LANES`` phase lanes (planned four) fold the samples of
+record start, ``LANES`` phase lanes (two in this block) fold the samples of
 their phase over N periods (1 to 256) into a fold memory, run a fast
 m-sequence transform on the folded waveform and scale the result to the
 least-squares pulse response. A shared result unit finds the main
@@ -624,28 +624,83 @@ cycle t appears on ``pt_*`` in cycle t + 5.
 
 The block is built from the units below, one module per file. SRAMs,
 clock gates and the synchronizer are used only through their wrappers.
+The cell counts are those of the first synthesis of the full RTL at
+``LANES`` = 4 (Yosys, ASAP7 LVT, before scan and placement), against
+the planned counts.
 
-========================  =====  ====================================================
-Unit                      Count  Function
-========================  =====  ====================================================
-``acquisition_port``      1      Port registers, type decode, gap flag, packet split
-``pass_through``          1      Five-register pipeline from ``acq_*`` to ``pt_*``
-``config_registers``      1      Register file, shadow copies, reciprocal of N,
-                                 read-back queue, event counters
-``pattern_lock``          1      LFSR seeding, confirmation, alignment, position
-``transform_sequencer``   1      Record and stage control, fold and permuted address
-                                 generators, first-arrival map, victim bit window,
-                                 broadcast registers
-``phase_lane``            LANES  Fold datapath, squared-sample sum, butterfly
-                                 datapath, victim fit, tap scaler and squarer, two
-                                 SRAM wrappers
-``result_unit``           1      Cursor search, energy accumulators, residual
-                                 division, read-back merge, skid and output registers
-``sram_256x64``           2 x L  Wrapper of ``fakeram_256x64`` with the read buffer
-``clock_gate``            ~60    Wrapper of the ICG cell
-``reset_synchronizer``    1      Two-stage synchronizer of ``rst_n``
-``prefix_adder``          many   Parallel-prefix adder for the wide adders
-========================  =====  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 50
+
+   * - Unit
+     - Count
+     - Planned
+     - Synthesized
+     - Function
+   * - ``acquisition_port``
+     - 1
+     - 400
+     - 176
+     - Port registers, type decode, gap flag, packet split
+   * - ``pass_through``
+     - 1
+     - 300
+     - 456
+     - Five-register pipeline from ``acq_*`` to ``pt_*``
+   * - ``config_registers``
+     - 1
+     - 1,500
+     - 2,950
+     - Register file, shadow copies, reciprocal of N, read-back queue, event counters
+   * - ``pattern_lock``
+     - 1
+     - 600
+     - 315
+     - LFSR seeding, confirmation, alignment, position
+   * - ``transform_sequencer``
+     - 1
+     - 2,000
+     - 4,098
+     - Record and stage control, fold and permuted address generators, first-arrival map, victim bit window, broadcast registers
+   * - ``phase_lane``
+     - ``LANES``
+     - 8,500
+     - 14,100
+     - Fold datapath, squared-sample sum, butterfly datapath, victim fit, tap scaler and squarer, two SRAM wrappers
+   * - ``result_unit``
+     - 1
+     - 3,000
+     - 8,071
+     - Cursor search, energy accumulators, residual division, read-back merge, skid and output registers
+   * - ``sram_256x64``
+     - 2 per lane
+     - 300
+     - 500
+     - Wrapper of ``fakeram_256x64`` with the read buffer (counted in the lane)
+   * - ``clock_gate``
+     - 53
+     - 60
+     - 53
+     - Wrapper of the ICG cell (counted in its unit)
+   * - ``reset_synchronizer``
+     - 1
+     - 10
+     - 3
+     - Two-stage synchronizer of ``rst_n``
+   * - ``prefix_adder``
+     - many
+     -
+     -
+     - Parallel-prefix adder for the wide adders (counted in its unit)
+
+A lane came out at 14,100 cells, of which about 3,700 are the scaler's
+multiplier, 1,800 the victim-fit tree, 1,450 the squarer and 1,000 the
+two SRAM wrappers. The shared units came to 16,000. With four lanes the
+block would hold 72,400 cells before placement, against the planned
+48,000, so ``LANES`` is set to 2 (about 46,000 cells before placement,
+four macros). Two records, with first phases 0 and 2, then cover the
+four phases, which halves the record rate per phase. Section 14 gives
+the resulting sizes.
 
 The wide adders of the butterflies and accumulators are parallel-prefix
 (Kogge-Stone or Sklansky) structures, after Horowitz, "Adders"
