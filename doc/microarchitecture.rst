@@ -151,7 +151,7 @@ The pipelines of the transform steps are listed below.
    * - In-place stages
      - Groups of four slots: read w, read w', then the two writes of the previous pair. A is captured in s + 3, B in s + 4, the sum written in s + 6 and the difference in s + 7. Pairs run in rising address order, so a stage turn costs no cycle.
    * - Readout and re-read
-     - Read in s, S - r in s + 3, tap and square at the lane outputs in s + 11. The readout mask of a window start is computed by square-and-multiply in nine cycles.
+     - Read in s, S - r in s + 3, tap and square at the lane outputs in s + 12. The readout mask of a window start is computed by square-and-multiply in nine cycles.
    * - Scaler
      - Radix-8 Booth multiply of \|2(S - r)\| by ceil(2^36 / N) over three stages. Bits 34:26 of the product decide whether the remainder is below, at or above one half, exactly for every N up to 256, so no correction step is needed.
 

@@ -595,7 +595,7 @@ module phase_lane
   logic [DIGITS-1:0] booth_two_next;
   logic [DIGITS-1:0] booth_three_next;
   logic [DIGITS-1:0] booth_four_next;
-  logic              tap_negative [3];
+  logic              tap_negative [4];
 
   assign difference_negative = difference[31];
 
@@ -644,13 +644,22 @@ module phase_lane
   // Tap scaler, product rows
   // ----------------------------------------------------------------------
 
+  // The reciprocal comes from the configuration registers across the
+  // block, so the lane takes a local copy before using it. It is stable
+  // from long before the first readout.
+  logic [36:0] reciprocal;
+
+  always_ff @(posedge transform_clk) begin
+    reciprocal <= rec_reciprocal;
+  end
+
   // 3R of the record's reciprocal
   logic [38:0] reciprocal_triple;
   logic [38:0] reciprocal_triple_next;
 
   prefix_adder #(.WIDTH(39)) u_reciprocal_triple (
-    .a         ({2'b00, rec_reciprocal}),
-    .b         ({1'b0, rec_reciprocal, 1'b0}),
+    .a         ({2'b00, reciprocal}),
+    .b         ({1'b0, reciprocal, 1'b0}),
     .carry_in  (1'b0),
     .sum       (reciprocal_triple_next),
     .carry_out ()
@@ -685,10 +694,10 @@ module phase_lane
     for (int digit = 0; digit < DIGITS; digit++) begin
       logic [38:0] selected;
       logic [39:0] row_value;
-      selected  = ({39{booth_one[digit]}}   & {2'b00, rec_reciprocal})
-                | ({39{booth_two[digit]}}   & {1'b0, rec_reciprocal, 1'b0})
+      selected  = ({39{booth_one[digit]}}   & {2'b00, reciprocal})
+                | ({39{booth_two[digit]}}   & {1'b0, reciprocal, 1'b0})
                 | ({39{booth_three[digit]}} & reciprocal_triple)
-                | ({39{booth_four[digit]}}  & {rec_reciprocal, 2'b00});
+                | ({39{booth_four[digit]}}  & {reciprocal, 2'b00});
       row_value = {~booth_negative[digit], selected ^ {39{booth_negative[digit]}}};
       product_rows[digit*CSA_WIDTH +: CSA_WIDTH] = 64'(row_value) << (3 * digit);
       if (digit > 0) begin
@@ -743,7 +752,10 @@ module phase_lane
   // ----------------------------------------------------------------------
 
   logic        round_up;
-  logic [27:0] rounded_magnitude;
+  logic [19:0] rounded_next;
+  logic [19:0] negative_next;
+  logic        saturated_next;
+  logic [19:0] rounded_magnitude;
   logic [19:0] negative_tap;
   logic        saturated;
   logic [19:0] tap_next;
@@ -752,14 +764,18 @@ module phase_lane
   logic [19:0] tap_delay;
 
   // Round half to even
-  assign round_up          = quotient_half & (quotient_sticky | quotient[0]);
-  assign saturated         = |rounded_magnitude[27:19];
+  assign round_up = quotient_half & (quotient_sticky | quotient[0]);
 
-  prefix_adder #(.WIDTH(28)) u_round_positive (
-    .a         (quotient),
-    .b         (28'd0),
+  // Saturation is found from the quotient alone, in parallel with the
+  // rounding adders: q + up reaches 2^19 when q does, or when q is
+  // 2^19 - 1 and rounds up.
+  assign saturated_next = (|quotient[27:19]) | ((&quotient[18:0]) & round_up);
+
+  prefix_adder #(.WIDTH(20)) u_round_positive (
+    .a         (quotient[19:0]),
+    .b         (20'd0),
     .carry_in  (round_up),
-    .sum       (rounded_magnitude),
+    .sum       (rounded_next),
     .carry_out ()
   );
 
@@ -768,18 +784,26 @@ module phase_lane
     .a         (~quotient[19:0]),
     .b         (20'd0),
     .carry_in  (~round_up),
-    .sum       (negative_tap),
+    .sum       (negative_next),
     .carry_out ()
   );
+
+  // Rounded values
+  always_ff @(posedge transform_clk) begin
+    rounded_magnitude <= rounded_next;
+    negative_tap      <= negative_next;
+    saturated         <= saturated_next;
+    tap_negative[3]   <= tap_negative[2];
+  end
 
   // Saturation
   always_comb begin
     if (saturated) begin
-      tap_next       = tap_negative[2] ? 20'h80000 : 20'h7FFFF;
-      magnitude_next = tap_negative[2] ? 20'h80000 : 20'h7FFFF;
+      tap_next       = tap_negative[3] ? 20'h80000 : 20'h7FFFF;
+      magnitude_next = tap_negative[3] ? 20'h80000 : 20'h7FFFF;
     end else begin
-      tap_next       = tap_negative[2] ? negative_tap : rounded_magnitude[19:0];
-      magnitude_next = rounded_magnitude[19:0];
+      tap_next       = tap_negative[3] ? negative_tap : rounded_magnitude;
+      magnitude_next = rounded_magnitude;
     end
   end
 

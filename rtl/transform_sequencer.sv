@@ -55,7 +55,7 @@ module transform_sequencer
 
   localparam int          DRAIN_CYCLES   = 8;
   localparam int          FIRST_TAIL     = 4;
-  localparam int          READOUT_DEPTH  = 11;
+  localparam int          READOUT_DEPTH  = 12;
   localparam logic [1:0]  KIND_MAIN      = 2'd0;
   localparam logic [1:0]  KIND_REREAD    = 2'd1;
   localparam logic [1:0]  KIND_AGGRESSOR = 2'd2;
