@@ -15,8 +15,8 @@ working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundary and the corners, clock
 and power plans, and the design's own hazards. Each fault below was
 shown by a failing case. The fix is in the specification, and the last
-column names the testbench run (by its case, see the testbench README),
-model test or flow run that covers it.
+column names the testbench run (numbered as in the testbench README),
+model test (``model/test_model.py``) or flow run that covers it.
 
 2 Findings
 ==========
@@ -38,37 +38,37 @@ requirements, and DR-21 to DR-23 from writing the specification.
      - A freeze starts one cycle after its port register, so one macro read is in flight. With back-to-back reads the single read-data register was overwritten: tap t-2 lost and tap t-1 repeated. In the fold, a gap between the two samples of a word let the next prefetch overwrite the current word.
      - Serious
      - Two-entry read buffer in the SRAM wrapper, released in order.
-     - Bench: one-cycle ``res_ready`` sweeps across the read/read/write/write pattern and the readout; gaps at every other UI.
+     - Bench runs 4 to 6: one-cycle ``res_ready`` sweeps in the readout, injected reads that freeze every slot of the read/read/write/write pattern, and a gap between the two samples of a fold word.
    * - DR-2
      - h[k] = (r[k] + S) / (512 N) gave -199.06 for a true cursor of 200 and 0.94 LSB on every zero tap.
      - Serious
      - h[k] = (S - r[k]) / (512 N) with data bit 1 as +1.
-     - Model: formula against a direct 511 x 511 least-squares solve. Bench: every record.
+     - Model test 1 (direct 511 x 511 least-squares solve). Every bench run.
    * - DR-3
      - Crosstalk summed over all 511 taps equals (sum y\ :sup:`2` + S\ :sup:`2`) / (512 N\ :sup:`2`) for any m-sequence, so with no aggressor the block reported 868,788 LSB\ :sup:`2`.
      - Serious
      - Crosstalk over a programmed window of each aggressor's taps, with the victim fit subtracted from y in each aggressor's first stage.
-     - Model: no-aggressor and planted-aggressor tests. Bench: crosstalk case.
+     - Model test 3. Bench run 6 (crosstalk case).
    * - DR-4
      - With ``res_ready`` low through a reset, closed clock gates kept the skid pointers, and a stale tap beat left after reset.
      - Serious
      - Reset forces every gate enable on. The ready freeze register resets to not frozen. See DR-21 for the gap register.
-     - Bench: reset case, with ``res_ready`` low and with ``acq_valid`` low, mid-readout and mid-fold.
+     - Bench run 9: reset with ``res_ready`` and ``acq_valid`` low, mid-fold and mid-readout.
    * - DR-5
      - A new lock polynomial waited for a record start, which needs lock, so lock never happened.
      - Serious
      - The lock polynomial takes effect when written and restarts the lock. It is shadowed for the record at the accepted start (DR-20).
-     - Bench: lock case, non-default polynomial after reset.
+     - Bench run 7 (lock case).
    * - DR-6
      - With N = 1 and ``res_ready`` low for ten cycles during the fold, the residual read -10,444,840 instead of 0.
      - Serious
      - Every register group takes exactly one freeze. Fold and squared-sample sums take only the gap freeze.
-     - Bench: ``res_ready`` low during folds with N = 1, residual exactly zero.
+     - Bench run 11: ready freeze during the folds with N = 1, residual exactly zero.
    * - DR-7
      - After a record's last UI the gap freeze held the last pair short of F.
      - Serious
      - The fold drains whatever the gaps, and the first stage starts after the last F write.
-     - Bench: idle-after marker, ``acq_valid`` low until all beats have left.
+     - Bench run 4, and the last word of every case: ``acq_valid`` low until all beats have left.
    * - DR-8
      - M6 and M8 both run horizontally, so the M8/M9 mesh did not reach the core grid.
      - Serious
@@ -78,7 +78,7 @@ requirements, and DR-21 to DR-23 from writing the specification.
      - With every sample at -512 and three aggressors, crosstalk reached 2\ :sup:`50.6` at 20 fraction bits.
      - Minor
      - Squares kept to 10 fraction bits, saturating 48-bit accumulators.
-     - Bench: extremes case.
+     - Bench run 5 (extremes case). Model test 7.
    * - DR-10
      - Case analysis on ``scan_en`` in the flow hid the shift paths from hold repair.
      - Minor
@@ -88,7 +88,7 @@ requirements, and DR-21 to DR-23 from writing the specification.
      - A fifth read during the 515-beat readout found the queue full with ``res_ready`` high.
      - Minor
      - A waiting read-back takes the next output cycle through a one-cycle freeze.
-     - Bench: reads case, and the overflow scenario with ``res_ready`` held low.
+     - Bench run 8 (reads case and overflow).
    * - DR-12
      - Four scalers and squarers took about 9,300 cells in an 8,500-cell result unit.
      - Minor
@@ -103,7 +103,7 @@ requirements, and DR-21 to DR-23 from writing the specification.
      - A four-entry skid FIFO never held more than one beat.
      - Minor
      - One skid register.
-     - RTL assertion under random ``res_ready``.
+     - RTL assertion, bench runs 2, 3, 10 and 11 (random ``res_ready``).
    * - DR-15
      - About 40 clock gates were planned against at least 55 needed.
      - Minor
@@ -113,39 +113,39 @@ requirements, and DR-21 to DR-23 from writing the specification.
      - A packetizer that holds ``res_ready`` low until it sees ``res_valid``: the registered low ready froze the transform while no beat was waiting, so no beat ever appeared.
      - Serious
      - The stall is registered as ``res_valid`` high and ``res_ready`` low. The output registers load when ``res_ready`` is high or ``res_valid`` is low.
-     - Bench: a sink that waits for ``res_valid``.
+     - Bench run 12 (sink that waits for ``res_valid``).
    * - DR-17
      - Idle data bits of zero seeded the LFSR with state 0, which predicts 0 forever, so lock was declared on an idle link and every position mapped to index 0.
      - Serious
      - An all-zero seed is rejected and seeding continues until the state is not zero.
-     - Bench: lock case, idle zeros before the pattern. Model: lock test.
+     - Bench run 7 (idle zeros before the pattern). Model test 6.
    * - DR-18
      - Position 0 was the UI that completed the confirmation, so it moved with the lock time, and a programmed aggressor start state placed the aggressor's response 100 lags away after a later lock.
      - Serious
      - Position 0 is the UI at which the victim state is 0x001, found after the confirmation, and the aggressor states are defined there.
-     - Bench: lock case, relock at another time. Model: lock test.
+     - Bench run 7 (relock). Model test 6.
    * - DR-19
      - With no aggressor and a 64 LSB postcursor outside the ISI window, the postcursor stayed in y and gave about 128 LSB\ :sup:`2` of false crosstalk, against 25 for a real 5 LSB tap.
      - Serious
      - A victim span, programmed apart from the ISI window, sets which victim taps are subtracted. The re-read covers 32 lags around the cursor.
-     - Bench: crosstalk case with and without the span. Model: crosstalk test.
+     - Bench run 6 (crosstalk with and without the span). Model test 3.
    * - DR-20
      - A ``LOCK_POLY`` write during stage 5 of a transform changed the readout permutation of the running record, or abandoned it after part of its beats had left.
      - Serious
      - The polynomial is shadowed at the accepted start. A write abandons only a record that is still folding, and a running transform finishes from the copies.
-     - Bench: lock case, writes during a fold and during a transform.
+     - Bench run 7 (writes during a fold and during a transform).
    * - DR-21
      - A gap register that resets to not frozen presents a UI of unknown samples in the first cycle after reset.
      - Minor
      - The stage-2 UI register resets to no UI. Reset still reaches every frozen register, because it forces the gate enables on.
-     - Bench: reset case, first accepted cycle after reset.
+     - Bench runs 9 and 10 (first accepted cycle after reset).
    * - DR-22
      - The locked throughput goal needs the transform cycle count, which the ports do not show, and the bench may not reach inside the block.
      - Minor
      - Register ``CYCLES`` holds the longest transform of the last record.
-     - Bench: workload run, figure ``transform_cycles``.
+     - Bench run 1 (figure ``transform_cycles``).
    * - DR-23
      - The residual term y\ :sup:`2` / N per position needs a divider per lane in every first-stage cycle, or loses the fraction.
      - Minor
      - The sum of y\ :sup:`2` is divided once per record: E\ :sub:`res` = 1024 Q - round(1024 Y / N), by a serial divider.
-     - Bench: every record. Model: residual zero for N = 1.
+     - Model test 4. Every bench run, run 11 with N = 1.
