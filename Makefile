@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Cumbia-PRE implementation flow and its checks
+# ----------------------------------------------------------------------
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -ec
+
+DESIGN        ?= design.json
+THREADS       ?= 8
+TIMING_DRIVEN ?= 1
+FLOW_OUT      ?= build/flow
+STAMPS        := $(FLOW_OUT)/stamps
+LOGS          := $(FLOW_OUT)/logs
+REPORTS       := $(FLOW_OUT)/reports
+
+OPENROAD        := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -exit
+
+export FLOW_OUT TIMING_DRIVEN
+
+# ----------------------------------------------------------------------
+# Design sources
+# ----------------------------------------------------------------------
+
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open("$(DESIGN)")).get("$(1)") or []; print(" ".join(value) if isinstance(value, list) else value)')
+
+ifneq ($(wildcard $(DESIGN)),)
+TOP          := $(call design_field,top)
+DESIGN_FILES := $(call design_field,files)
+DESIGN_INCS  := $(call design_field,inc)
+endif
+
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# ----------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------
+
+# A stage reruns when the content of one of its inputs changes. Each
+# stamp holds the hashes of its stage's inputs and is rewritten only
+# when they differ.
+INPUTS_synth     := $(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
+INPUTS_floorplan := $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/macros.py flow/pins.tcl flow/settings.tcl
+INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
+INPUTS_place     := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.py flow/place.tcl flow/settings.tcl $(SDC_FILES)
+
+VARS_synth := top=$(TOP)
+VARS_place := TIMING_DRIVEN=$(TIMING_DRIVEN)
+
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(VARS_$*)"; sha256sum $(INPUTS_$*); } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(STAMPS)/floorplan.hash: $(FLOW_OUT)/1_synth.v
+$(STAMPS)/pdn.hash:       $(FLOW_OUT)/2_floorplan.odb
+$(STAMPS)/place.hash:     $(FLOW_OUT)/3_pdn.odb
+
+# Run one tool command with its log, and show the log's end if it fails.
+define run
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(2): $(1)"
+	@start=$$(date +%s); \
+	$(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 40 $(LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(2).log
+endef
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+.PHONY: synth floorplan pdn place FORCE
+synth:     $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn:       $(FLOW_OUT)/3_pdn.odb
+place:     $(FLOW_OUT)/4_place.odb
+
+$(FLOW_OUT)/1_synth.v: $(STAMPS)/synth.hash
+	@test -f $(DESIGN) || { echo "No $(DESIGN): the RTL file list is missing"; exit 1; }
+	$(call run,env DESIGN_TOP=$(TOP) DESIGN_FILES="$(DESIGN_FILES)" DESIGN_INCS="$(DESIGN_INCS)" DESIGN_PARAMS="" yosys -c flow/synth.tcl,1_synth)
+
+$(FLOW_OUT)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call run,$(OPENROAD) flow/floorplan.tcl,2_1_outline)
+	$(call run,$(OPENROAD_PYTHON) flow/macros.py,2_2_macros)
+	$(call run,$(OPENROAD) flow/pins.tcl,2_3_pins)
+
+$(FLOW_OUT)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(call run,$(OPENROAD) flow/pdn.tcl,3_pdn)
+
+$(FLOW_OUT)/4_place.odb: $(STAMPS)/place.hash
+	$(call run,$(OPENROAD_PYTHON) flow/scan_swap.py,4_1_scan)
+	$(call run,$(OPENROAD) flow/place.tcl,4_place)
+	$(call run,$(OPENROAD_PYTHON) flow/unit_cells.py $@ $(REPORTS)/4_place_units.txt,4_2_units)
+
+# ----------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------
+
+PICTURE_ODB ?= $(FLOW_OUT)/4_place.odb
+
+.PHONY: picture
+picture: $(PICTURE_ODB)
+	$(call run,$(OPENROAD_PYTHON) flow/layout_boxes.py $(PICTURE_ODB) $(FLOW_OUT)/layout_boxes.json,picture_boxes)
+	$(call run,$${PYTHON_EXE:-python3} flow/layout_picture.py $(FLOW_OUT)/layout_boxes.json doc/layout.png 480,picture)
+
+FORCE:
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+.PHONY: check-floorplan check-flow check-faults ci-flow
+
+check-floorplan: $(FLOW_OUT)/4_place.odb
+	$(call run,$(OPENROAD_PYTHON) checks/floorplan_check.py $(FLOW_OUT)/4_place.odb $(FLOW_OUT)/2_floorplan.odb,check_floorplan)
+
+check-flow: $(FLOW_OUT)/4_place.odb
+	$(call run,env CHECK_ODB=$(FLOW_OUT)/4_place.odb CHECK_SDC=constraints/flow.sdc $(OPENROAD) checks/flow_gate.tcl,check_flow)
+
+check-faults: $(FLOW_OUT)/4_place.odb
+	python3 checks/faults.py $(FLOW_OUT)/4_place.odb
+
+# The gate checks constraints, macros, pins and supply, which do not
+# depend on timing-driven placement, so it places without it.
+ci-flow: TIMING_DRIVEN = 0
+ci-flow: check-flow check-floorplan
+
+# ----------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/cumbia_pre.toml
+
+.PHONY: signoff-bench signoff-early ci
+
+SIGNOFF_CORES ?= 8
+
+# Mutants and coverage repeat the bench runs many times, so they get
+# several cores.
+signoff-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+signoff-early: $(FLOW_OUT)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_place.odb
+
+ci: TIMING_DRIVEN = 0
+ci: model-test signoff-bench ci-flow signoff-early
+
+# ----------------------------------------------------------------------
+# Model, vectors and local bench
+# ----------------------------------------------------------------------
+
+BENCH_OUT := build/bench
+
+.PHONY: model-test vectors bench
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+vectors:
+	python3 model/generate_cases.py
+
+# The kit's fakeram model ORs each write into the old word, so the local
+# bench uses a corrected run-time copy. The sign-off bench corrects it too.
+$(BENCH_OUT)/fakeram_256x64.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+	@mkdir -p $(@D)
+	sed 's/ | (mem\[addr_in\])//' $< > $@
+
+$(BENCH_OUT)/obj/sim: $(DESIGN) $(DESIGN_FILES) tb/cumbia_pre_tb.sv tb/models/icg_cell_model.v $(BENCH_OUT)/fakeram_256x64.v
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module cumbia_pre_tb \
+	  -Mdir $(BENCH_OUT)/obj -o sim $(DESIGN_FILES) tb/models/icg_cell_model.v $(BENCH_OUT)/fakeram_256x64.v tb/cumbia_pre_tb.sv \
+	  > $(BENCH_OUT)/build.log 2>&1 || { tail -n 40 $(BENCH_OUT)/build.log; exit 1; }
+
+bench: $(BENCH_OUT)/obj/sim
+	python3 tb/run_local.py $(BENCH_OUT)/obj/sim
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.v $(LOGS) $(REPORTS)

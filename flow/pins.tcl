@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------
+# pins.tcl
+# Row cuts, tap cells and port pins
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+set out_dir $::env(FLOW_OUT)
+set_thread_count $thread_count
+
+read_db $out_dir/2_2_macros.odb
+
+# ----------------------------------------------------------------------
+# Rows and tap cells
+# ----------------------------------------------------------------------
+
+tapcell \
+    -distance       25 \
+    -tapcell_master $tap_master \
+    -endcap_master  $tap_master \
+    -halo_width_x   $macro_halo \
+    -halo_width_y   $macro_halo
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+# The middle band lies between the two macro rows, less their halos.
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_low    [expr {[$core yMin] / double($dbu)}]
+set band_high   [expr {[$core yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $core_middle} {
+        set band_low [expr {max($band_low, [$box yMax] / double($dbu) + $macro_halo)}]
+    } else {
+        set band_high [expr {min($band_high, [$box yMin] / double($dbu) - $macro_halo)}]
+    }
+}
+
+proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+        lappend bits "$name\[$i\]"
+    }
+    return $bits
+}
+
+# Spread pins evenly over one stretch of an edge, south to north, in the
+# given order, alternating between the two pin layers.
+proc place_edge {edge names low high} {
+    global pin_layers die dbu
+    set x [expr {$edge eq "west" ? 0.0 : [$die xMax] / double($dbu)}]
+    set step [expr {($high - $low) / [llength $names]}]
+    # Pins 84 nm deep meet the minimum area of M4 and M6.
+    set sizes {M4 {0.084 0.024} M6 {0.084 0.032}}
+    set index 0
+    foreach name $names {
+        set layer [lindex $pin_layers [expr {$index % [llength $pin_layers]}]]
+        set y [expr {$low + ($index + 0.5) * $step}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] \
+            -pin_size [dict get $sizes $layer] -force_to_die_boundary -placed_status
+        incr index
+    }
+}
+
+set core_low  [expr {[$core yMin] / double($dbu)}]
+set core_high [expr {[$core yMax] / double($dbu)}]
+
+# West edge: acquisition across the middle band, control and scan below
+place_edge west [concat acq_valid [bus acq_data 44]] $band_low $band_high
+place_edge west [concat [bus scan_in 8] [bus scan_out 8] scan_en rst_n clk] $core_low $band_low
+
+# East edge: pass-through across the middle band, results above
+place_edge east [concat pt_valid [bus pt_data 44]] $band_low $band_high
+place_edge east [concat res_ready res_valid [bus res_data 96]] $band_high $core_high
+
+write_db $out_dir/2_floorplan.odb

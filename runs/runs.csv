@@ -1,0 +1,10 @@
+run,lanes,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,overflow,drc,area_um2,cells,utilization_pct,run_time_s,record
+place-01,4,place,-1527.1,-5990659.5,-14.9,,,16516,75198,55.8,541,place-01.rst
+synth-02,4,synth,101.6,0.0,,,,15300,74481,,111,synth-02.rst
+place-02,4,place,-200.3,-20951.6,-25.7,,,17983,83227,60.1,1578,place-02.rst
+place-02a,4,place,-247.1,-23561.0,-25.8,,,17694,75978,59.1,203,place-02-variants.rst
+place-02b,4,place,-210.9,-19806.3,-25.7,,,17697,75974,59.1,1498,place-02-variants.rst
+place-02c,4,place,-276.4,-409384.8,-15.0,,,16407,75248,54.8,1440,place-02-variants.rst
+place-03,2,place,-36.5,-160.5,-25.9,,,9997,45522,59.1,680,place-03.rst
+place-03ci,2,place,-58.8,-250.0,-25.6,,,9995,45503,59.0,97,place-03.rst
+checks-01,2,checks,,,,,,,,,288,checks-01.rst
