@@ -710,18 +710,53 @@ The wide adders of the butterflies and accumulators are parallel-prefix
 13 Floorplan
 ============
 
-The outline is a rectangle of 1.25 : 1, west-east to north-south, sized
-for 54% utilization of cells and macros over the core after the first
-synthesis. The eight macros sit in two rows, flush with the north and
-south core edges, two lanes per row. Each lane is a facing pair: F
-mirrored with its pins on its east side, the lane's logic in an 18 um
-channel, and P with its pins on its west side. The north row is
-flipped vertically. The middle band holds the sequencer, the
-pass-through pipeline and the broadcast and stall buffers. The west
-strip holds the acquisition port, pattern lock and configuration
-registers, and the east strip the result unit and output registers.
-Pins are on M4 and M6, with acquisition, clock, reset and scan on the
+13.1 Outline and Macros
+-----------------------
+
+The outline is a rectangle of 1.25 : 1, west-east to north-south,
+sized for 54% utilization of cells and macros over the core after the
+first synthesis at ``LANES`` = 2. The four macros sit in two rows,
+flush with the north and south core edges, one lane per row. Each lane
+is a facing pair: F mirrored with its pins on its east side, the
+lane's logic in an 18 um channel, and P with its pins on its west
+side. The north row is flipped vertically, so that every macro's
+address and control pins face the middle band. The middle band holds
+the sequencer, the pass-through pipeline and the broadcast and stall
+buffers. The west strip holds the acquisition port, pattern lock and
+configuration registers, and the east strip the result unit and
+output registers.
+
+Each macro has a 0.54 um halo, and a 2.16 um strip along its pin edge
+is held at 30% placement density, which leaves room for about five
+hold buffers on each macro input.
+
+13.2 Pins
+---------
+
+Pins are on M4 and M6. Acquisition, clock, reset and scan are on the
 west edge and pass-through and results on the east edge, in bus order.
+No signal pin is on the north or south edge.
+
+13.3 Power Grid
+---------------
+
+The grid is listed below. M6 and M8 both run horizontally, so the
+vertical M7 straps join the M8/M9 mesh to the core grid (DR-8). The
+block's ``VDD`` and ``VSS`` pins are on M9.
+
+==========  ==========  ===========  ===============================
+Layer       Width       Pair pitch   Use
+==========  ==========  ===========  ===============================
+M1, M2      0.018 um    0.54 um      Follow-pin rails
+M5          0.12 um     5.4 um       Core straps, 2.7 um over macros
+M6          0.288 um    5.4 um       Core straps
+M7          0.544 um    12.8 um      Vertical straps, a tenth of M7
+M8, M9      1.6 um      12.8 um      Mesh and block pins
+==========  ==========  ===========  ===============================
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those
+between M8 and M9 a pitch of 0.114 um, which the kit's spacing rules
+need. The macros' M4 supply pins are strapped from M5.
 
 14 Sizes and Margins
 ====================
@@ -739,4 +774,15 @@ The main ranges follow from 10-bit samples and N up to 256.
   over four lanes stays below 2\ :sup:`48`.
 - sq(H): at most 2\ :sup:`28`; 511 of them stay below 2\ :sup:`37`.
 - Cycles: 770 + 4,096 + 72 + 522 + 40 = 5,500 for the main transform,
-  5.2% below the 5,800 limit.
+  5.2% below the 5,800 limit. The RTL measures 5,457 (workload run).
+- Core: (6,327 um\ :sup:`2` of cells with scan flops + 2,809
+  um\ :sup:`2` of macros) / 0.54 = 16,918 um\ :sup:`2`, laid out as
+  431 rows of 2,694 sites, 145.476 x 116.370 um. With margins of 2.70
+  um west and east and 2.16 um north and south for the grid, the die is
+  150.876 x 120.690 um, a ratio of 1.2501 (run place-03).
+- Macro rows: 2 x 42 um of the 116.4 um core height, which leaves a
+  middle band of about 32 um.
+- Cells: 44,572 at synthesis and 45,522 placed (plus 2,734 taps),
+  against the planned 48,000 (run place-03). The block holds 6,798
+  flops, all with scan twins, and 29 clock gates (12 a lane, 2 in the
+  sequencer, 3 in the result unit).
