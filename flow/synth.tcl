@@ -50,6 +50,10 @@ foreach module $units {
 }
 flatten
 
+# The lanes copy their operand selects on purpose to split their fanout,
+# and equal registers would otherwise be merged.
+setattr -set keep 1 w:*bcast_write_source* %ci1 w:*bcast_position_upper* %ci1
+
 # ----------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------

@@ -46,7 +46,10 @@ module phase_lane
   logic coefficient_clk;
   logic index0_clk;
 
+  // The operand and position selects are used from their own copies
+  /* verilator lint_off UNUSEDSIGNAL */
   transform_command_t bcast_transform;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // The fold moves on UIs, and on every cycle of the drain after the
   // record's last UI.
@@ -309,6 +312,30 @@ module phase_lane
     end
   end
 
+  // The operand selects drive about fifty loads each, which cost two
+  // buffer stages ahead of the butterfly adders. Each 32-bit operand half
+  // and each half of the position word therefore has its own copy of its
+  // select, kept apart from register merging by the synthesis script.
+  write_source_t [3:0] bcast_write_source;
+  logic                bcast_position_upper_low;
+  logic                bcast_position_upper_high;
+
+  always_ff @(posedge transform_clk) begin
+    if (rst_unit) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        bcast_write_source[copy] <= WRITE_FIRST;
+      end
+      bcast_position_upper_low  <= 1'b0;
+      bcast_position_upper_high <= 1'b0;
+    end else begin
+      for (int copy = 0; copy < 4; copy++) begin
+        bcast_write_source[copy] <= lane_command.transform.write_source;
+      end
+      bcast_position_upper_low  <= lane_command.transform.position_upper;
+      bcast_position_upper_high <= lane_command.transform.position_upper;
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Victim fit
   // ----------------------------------------------------------------------
@@ -370,8 +397,12 @@ module phase_lane
   logic [VALUE_WIDTH-1:0] value_history [3];
 
   // y less the fit
-  assign position_word = bcast_transform.position_upper ? fold_read_data[32 +: VALUE_WIDTH]
-                                                        : fold_read_data[0 +: VALUE_WIDTH];
+  localparam int POSITION_SPLIT = VALUE_WIDTH / 2;
+
+  assign position_word[POSITION_SPLIT-1:0]           = bcast_position_upper_low ? fold_read_data[32 +: POSITION_SPLIT]
+                                                                               : fold_read_data[0 +: POSITION_SPLIT];
+  assign position_word[VALUE_WIDTH-1:POSITION_SPLIT] = bcast_position_upper_high ? fold_read_data[32+POSITION_SPLIT +: VALUE_WIDTH-POSITION_SPLIT]
+                                                                               : fold_read_data[POSITION_SPLIT +: VALUE_WIDTH-POSITION_SPLIT];
   assign position_y    = bcast_transform.position_last ? VALUE_WIDTH'(signed'(last_value))
                                                        : position_word;
   assign position_fit  = bcast_transform.fit_enable ? fit_value : '0;
@@ -405,35 +436,27 @@ module phase_lane
   logic        subtract_upper;
   logic [31:0] butterfly_lower;
   logic [31:0] butterfly_upper;
-  logic [31:0] merge_value;
 
-  // Operand select
+  // Operand select, one select copy for each operand half
   always_comb begin
-    merge_value    = 32'(signed'(value));
-    operand_x      = a_word;
-    operand_y      = b_word;
-    subtract_lower = 1'b0;
-    subtract_upper = 1'b0;
-    case (bcast_transform.write_source)
-      WRITE_FIRST: begin
-        operand_x      = '0;
-        operand_y      = {merge_value, merge_value};
-        subtract_upper = bcast_transform.negate_upper;
-      end
-      WRITE_MERGE: begin
-        merge_value    = 32'(signed'(value_history[2]));
-        operand_x      = sum_read_data;
-        operand_y      = {merge_value, merge_value};
-        subtract_upper = bcast_transform.negate_upper;
-      end
-      WRITE_SUM: begin
-      end
-      WRITE_DIFFERENCE: begin
-        subtract_lower = 1'b1;
-        subtract_upper = 1'b1;
-      end
-    endcase
+    for (int half = 0; half < 2; half++) begin
+      case (bcast_write_source[half])
+        WRITE_FIRST: operand_x[32*half +: 32] = '0;
+        WRITE_MERGE: operand_x[32*half +: 32] = sum_read_data[32*half +: 32];
+        default:     operand_x[32*half +: 32] = a_word[32*half +: 32];
+      endcase
+      case (bcast_write_source[2+half])
+        WRITE_FIRST: operand_y[32*half +: 32] = 32'(signed'(value));
+        WRITE_MERGE: operand_y[32*half +: 32] = 32'(signed'(value_history[2]));
+        default:     operand_y[32*half +: 32] = b_word[32*half +: 32];
+      endcase
+    end
   end
+
+  // The upper half of a first-stage word is negated for an odd index
+  assign subtract_lower = (bcast_write_source[2] == WRITE_DIFFERENCE);
+  assign subtract_upper = (bcast_write_source[3] == WRITE_DIFFERENCE)
+                        | ((bcast_write_source[3] == WRITE_FIRST | bcast_write_source[3] == WRITE_MERGE) & bcast_transform.negate_upper);
 
   // Two half-word adders
   prefix_adder #(.WIDTH(32)) u_butterfly_lower (
