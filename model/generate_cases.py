@@ -411,6 +411,14 @@ def case_reads(stream):
     stream.write(m.STATUS, 0)
     for address in (m.EVENTS, m.DROPS, m.CYCLES, m.ID, m.STATUS):
         stream.read(address)
+
+    # Short records until the completed-record count in CYCLES [31:16]
+    # reaches 128, the first value with bit 7 set
+    stream.write(m.RECORD, record_value(1))
+    stream.uis(8)
+    while stream.model.completed + stream.model.pending < 128:
+        stream.record(1)
+    stream.read(m.CYCLES, m.HOLD)
     stream.read(m.RECORD, m.IDLE_AFTER)
 
 

@@ -12,7 +12,7 @@ module cumbia_pre_tb;
   // ----------------------------------------------------------------------
 
   localparam int STIMULUS_DEPTH = 1 << 18;
-  localparam int EXPECTED_DEPTH = 1 << 16;
+  localparam int EXPECTED_DEPTH = 1 << 17;
   localparam int READBACK_DEPTH = 1 << 14;
   localparam int SEGMENT_LIMIT  = 16;
 
@@ -24,6 +24,7 @@ module cumbia_pre_tb;
   localparam int TAIL_CYCLES    = 6000;
   localparam int PROGRESS_LIMIT = 100000;
   localparam int OVERFLOW_READS = 10;
+  localparam int CYCLES_LIMIT   = 5800;
 
   localparam logic [7:0]  ADDR_ID          = 8'h00;
   localparam logic [7:0]  ADDR_STATUS      = 8'h01;
@@ -188,6 +189,8 @@ module cumbia_pre_tb;
 
   int          record_ui_left;
   longint      record_last_ui_cycle;
+  bit          record_clean;
+  bit          last_record_clean;
   int          transform_cycles_figure;
   int          port_cycles_figure;
   int          overflow_received;
@@ -294,6 +297,7 @@ module cumbia_pre_tb;
 
     if (beat[95:92] == KIND_RESIDUAL) begin
       record_open = 1'b0;
+      last_record_clean = record_clean;
     end
 
     expected_index++;
@@ -313,6 +317,9 @@ module cumbia_pre_tb;
     end
 
     expected = readback_queue.pop_front();
+    if (record_open) begin
+      record_clean = 1'b0;
+    end
     if (beat[39:32] !== expected.value[39:32]
         || (beat[31:0] & expected.data_mask) !== (expected.value[31:0] & expected.data_mask)) begin
       fail($sformatf("read-back: expected %02h:%08h (mask %08h), seen %02h:%08h",
@@ -322,6 +329,13 @@ module cumbia_pre_tb;
 
     if (expected.is_cycles && int'(beat[15:0]) > transform_cycles_figure) begin
       transform_cycles_figure = int'(beat[15:0]);
+    end
+
+    // The bound holds only for a record that ran with res_ready high and
+    // without read-backs, because both freeze the transform.
+    if (expected.is_cycles && last_record_clean && int'(beat[15:0]) > CYCLES_LIMIT) begin
+      fail($sformatf("CYCLES [15:0] is %0d after a record without stalls or reads, limit %0d",
+                     beat[15:0], CYCLES_LIMIT));
     end
     if (expected.is_status) begin
       lanes = int'(beat[6:4]);
@@ -434,6 +448,9 @@ module cumbia_pre_tb;
 
     // Result port
     ready_now = choose_ready();
+    if (record_open && !ready_now) begin
+      record_clean = 1'b0;
+    end
     transfer = 1'b0;
     if (cycle >= check_start) begin
       if (res_valid && cycle >= quiet_first && cycle <= quiet_last) begin
@@ -502,6 +519,9 @@ module cumbia_pre_tb;
     entry.is_status = is_status;
     entry.is_overflow = is_overflow;
     readback_queue.push_back(entry);
+    if (record_open) begin
+      record_clean = 1'b0;
+    end
     tick(1'b1, config_packet(1'b0, address, next_random()));
   endtask
 
@@ -542,10 +562,14 @@ module cumbia_pre_tb;
         end
         readback_queue.push_back(entry);
         readback_index++;
+        if (record_open) begin
+          record_clean = 1'b0;
+        end
       end
     end else begin
       if (word[41] && hold) begin
         record_open = 1'b1;
+        record_clean = 1'b1;
         record_ui_left = 511 * (int'(register_shadow[ADDR_RECORD][7:0]) + 1);
         record_last_ui_cycle = -1;
       end
@@ -641,6 +665,8 @@ module cumbia_pre_tb;
     offered_valid = 1'b0;
     reset_shadow();
     record_open = 1'b0;
+    record_clean = 1'b0;
+    last_record_clean = 1'b0;
     last_activity_cycle = cycle;
     record_ui_left = 0;
     record_last_ui_cycle = -1;
@@ -868,6 +894,8 @@ module cumbia_pre_tb;
     ui_parity = 0;
     record_ui_left = 0;
     record_last_ui_cycle = -1;
+    record_clean = 1'b0;
+    last_record_clean = 1'b0;
     transform_cycles_figure = 0;
     port_cycles_figure = 0;
     overflow_received = 0;
