@@ -775,14 +775,14 @@ The main ranges follow from 10-bit samples and N up to 256.
 - sq(H): at most 2\ :sup:`28`; 511 of them stay below 2\ :sup:`37`.
 - Cycles: 770 + 4,096 + 72 + 522 + 40 = 5,500 for the main transform,
   5.2% below the 5,800 limit. The RTL measures 5,457 (workload run).
-- Core: (6,327 um\ :sup:`2` of cells with scan flops + 2,809
-  um\ :sup:`2` of macros) / 0.54 = 16,918 um\ :sup:`2`, laid out as
-  431 rows of 2,694 sites, 145.476 x 116.370 um. With margins of 2.70
+- Core: (6,298 um\ :sup:`2` of cells with scan flops + 2,809
+  um\ :sup:`2` of macros) / 0.54 = 16,865 um\ :sup:`2`, laid out as
+  430 rows of 2,688 sites, 145.152 x 116.100 um. With margins of 2.70
   um west and east and 2.16 um north and south for the grid, the die is
-  150.876 x 120.690 um, a ratio of 1.2501 (run place-03).
-- Macro rows: 2 x 42 um of the 116.4 um core height, which leaves a
+  150.552 x 120.420 um, a ratio of 1.2502 (run place-04).
+- Macro rows: 2 x 42 um of the 116.1 um core height, which leaves a
   middle band of about 32 um.
-- Cells: 44,572 at synthesis and 45,522 placed (plus 2,734 taps),
-  against the planned 48,000 (run place-03). The block holds 6,798
+- Cells: 44,326 at synthesis and 45,150 placed (plus 2,732 taps),
+  against the planned 48,000 (run place-04). The block holds 6,812
   flops, all with scan twins, and 29 clock gates (12 a lane, 2 in the
   sequencer, 3 in the result unit).

@@ -11,32 +11,32 @@ on a 96-bit valid/ready stream. The acquisition stream also leaves
 unchanged, five cycles later, for the trace memory. The specification
 is `doc/specification.rst`.
 
-![Placed cells by unit: lanes 0 and 1 blue, sequencer red, configuration orange, result unit green; macros grey](doc/layout.png)
+![Placed cells of run place-04 by unit: lane 0 blue, lane 1 cyan, sequencer red, configuration orange, result unit green, macros grey](doc/layout.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it. The figures come from commit
-201ce7d (RTL, bench, constraints and flow through placement). Nothing
+measured figure and the run that made it. The figures come from the
+RTL and flow of commit a822eea and the bench of the commit after it. Nothing
 after placement has been run yet, so the block is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 888.8 ps, 5% OCV, 27 ps uncertainty | slack >= 0 at sign-off | -36.5 ps WNS, -160.5 ps TNS after placement, before timing repair | place-03 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 at sign-off | -25.9 ps after placement, before hold repair | place-03 |
-| Placed cells | about 48,000 | 45,522 (plus 2,734 taps) at `LANES` = 2 | place-03 |
-| Macros | 4 to 8 `fakeram_256x64` | 4 | place-03 |
-| Outline | 1.25 : 1 | die 150.876 x 120.690 um (1.2501) | place-03 |
-| Utilization | 54% at the start | 54.0% sized, 59.1% after placement | place-03 |
+| Setup at SS, 888.8 ps, 5% OCV, 27 ps uncertainty | slack >= 0 at sign-off | 0.0 ps WNS, 0 TNS after placement, before timing repair and clock tree | place-04 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 at sign-off | -25.7 ps after placement, before hold repair | place-04 |
+| Placed cells | about 48,000 | 45,150 (plus 2,732 taps) at `LANES` = 2 | place-04 |
+| Macros | 4 to 8 `fakeram_256x64` | 4 | place-04 |
+| Outline | 1.25 : 1 | die 150.552 x 120.420 um (1.2502) | place-04 |
+| Utilization | 54% at the start | 54.0% sized, 59.1% after placement | place-04 |
 | Cycles per transform | at most 5,800 | 5,457 | bench run 1 (workload) |
 | Pass-through latency | 5 cycles | 5 cycles, checked in every cycle of all 12 runs | bench |
 | Bench | every run passes | 12 of 12 | `signoff --only bench` |
 | Line and branch coverage | 90% | passes | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | passes, 6 survivors listed below | `signoff --only mutants` |
-| SLVT share | at most 35% | 0% (no SLVT used yet) | place-03 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the 3 survivors change no output | `signoff --only mutants` |
+| SLVT share | at most 35% | 0% (no SLVT used yet) | place-04 |
 | Signal layers | M1 to M7 | set in the flow; nothing routed yet | - |
 | Static IR drop | 3% per rail | not run yet | - |
-| Scan | full scan, 8 chains | all 6,798 flops are SDFH; chains not stitched yet | place-03 |
+| Scan | full scan, 8 chains | every flop is an SDFH scan flop; chains not stitched yet | place-04 |
 
 ## Closed and open
 
@@ -49,19 +49,16 @@ each seen to fail on planted faults (run checks-01).
 
 Open:
 
-- Timing: the placed design misses by 36.5 ps in the `stall_broadcast`
-  group, where one bit of a lane's broadcast command selects a butterfly
-  operand on about 50 loads ahead of a 32-bit sum (run place-03). No
-  timing or hold repair has been run.
+- Timing: the placed design meets 888.8 ps at SS with no margin (the
+  worst path runs through the victim-fit coefficient rounding, run
+  place-04), before the clock tree and any timing or hold repair.
 - Scan stitching, clock tree, routing, fill, GDS and every sign-off
   check after placement have not been run.
-- Mutant survivors (see `tb/pending` for the list): a long counter
-  (the completed-record count needs 128 records, about 15 s of
-  simulation), the transform cycle count, whose low bits are not
-  visible at the ports, three mutants in the scaler's Booth digit
-  decode and one clock-gate enable of the victim-fit coefficients. The
-  last four are not analysed yet; they may change nothing at the
-  outputs. The bars pass with them.
+- Three mutant survivors remain, each shown to change nothing at the
+  ports (two Booth digit decodes of the scaler and one clock-gate
+  enable of the victim-fit coefficients); the testbench README gives
+  the reasons and the counter bits that no run of the time budget
+  reaches.
 - The locked limits give `cells = 96000`, twice the planned 48,000 of
   the requirements. It only loosens the synthesis size bar.
 - The block is flat, so no flat timing across levels applies.
