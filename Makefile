@@ -44,6 +44,11 @@ INPUTS_synth     := $(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc.script flo
 INPUTS_floorplan := $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/macros.py flow/pins.tcl flow/settings.tcl
 INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
 INPUTS_place     := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.py flow/place.tcl flow/settings.tcl $(SDC_FILES)
+INPUTS_scan      := $(FLOW_OUT)/4_place.odb flow/scan_chains.py flow/settings.tcl
+INPUTS_cts       := $(FLOW_OUT)/5_1_scan.odb flow/cts.tcl flow/settings.tcl $(SDC_FILES)
+INPUTS_groute    := $(FLOW_OUT)/5_cts.odb flow/global_route.tcl flow/settings.tcl $(SDC_FILES)
+INPUTS_droute    := $(FLOW_OUT)/6_1_route.odb flow/detail_route.tcl flow/settings.tcl
+INPUTS_finish    := $(FLOW_OUT)/6_2_route.odb flow/finish.tcl flow/settings.tcl
 
 VARS_synth := top=$(TOP)
 VARS_place := TIMING_DRIVEN=$(TIMING_DRIVEN)
@@ -56,6 +61,11 @@ $(STAMPS)/%.hash: FORCE
 $(STAMPS)/floorplan.hash: $(FLOW_OUT)/1_synth.v
 $(STAMPS)/pdn.hash:       $(FLOW_OUT)/2_floorplan.odb
 $(STAMPS)/place.hash:     $(FLOW_OUT)/3_pdn.odb
+$(STAMPS)/scan.hash:      $(FLOW_OUT)/4_place.odb
+$(STAMPS)/cts.hash:       $(FLOW_OUT)/5_1_scan.odb
+$(STAMPS)/groute.hash:    $(FLOW_OUT)/5_cts.odb
+$(STAMPS)/droute.hash:    $(FLOW_OUT)/6_1_route.odb
+$(STAMPS)/finish.hash:    $(FLOW_OUT)/6_2_route.odb
 
 # Run one tool command with its log, and show the log's end if it fails.
 define run
@@ -70,11 +80,17 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place FORCE
-synth:     $(FLOW_OUT)/1_synth.v
-floorplan: $(FLOW_OUT)/2_floorplan.odb
-pdn:       $(FLOW_OUT)/3_pdn.odb
-place:     $(FLOW_OUT)/4_place.odb
+.PHONY: synth floorplan pdn place scan cts global-route route finish gds FORCE
+synth:        $(FLOW_OUT)/1_synth.v
+floorplan:    $(FLOW_OUT)/2_floorplan.odb
+pdn:          $(FLOW_OUT)/3_pdn.odb
+place:        $(FLOW_OUT)/4_place.odb
+scan:         $(FLOW_OUT)/5_1_scan.odb
+cts:          $(FLOW_OUT)/5_cts.odb
+global-route: $(FLOW_OUT)/6_1_route.odb
+route:        $(FLOW_OUT)/6_2_route.odb
+finish:       $(FLOW_OUT)/6_final.odb
+gds:          $(FLOW_OUT)/6_final.gds
 
 $(FLOW_OUT)/1_synth.v: $(STAMPS)/synth.hash
 	@test -f $(DESIGN) || { echo "No $(DESIGN): the RTL file list is missing"; exit 1; }
@@ -92,6 +108,47 @@ $(FLOW_OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(call run,$(OPENROAD_PYTHON) flow/scan_swap.py,4_1_scan)
 	$(call run,$(OPENROAD) flow/place.tcl,4_place)
 	$(call run,$(OPENROAD_PYTHON) flow/unit_cells.py $@ $(REPORTS)/4_place_units.txt,4_2_units)
+
+$(FLOW_OUT)/5_1_scan.odb: $(STAMPS)/scan.hash
+	$(call run,$(OPENROAD_PYTHON) flow/scan_chains.py,5_1_scan)
+
+$(FLOW_OUT)/5_cts.odb: $(STAMPS)/cts.hash
+	$(call run,$(OPENROAD) flow/cts.tcl,5_cts)
+
+$(FLOW_OUT)/6_1_route.odb: $(STAMPS)/groute.hash
+	$(call run,$(OPENROAD) flow/global_route.tcl,6_1_route)
+
+$(FLOW_OUT)/6_2_route.odb: $(STAMPS)/droute.hash
+	$(call run,$(OPENROAD) flow/detail_route.tcl,6_2_route)
+
+$(FLOW_OUT)/6_final.odb: $(STAMPS)/finish.hash
+	$(call run,$(OPENROAD) flow/finish.tcl,6_3_finish)
+
+$(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    := $(foreach flavor,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS     := $(foreach flavor,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+MACRO_LEF    := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# KLayout reads the layer map's LEF paths from the DEF's folder. A DEF
+# streamed with paths from anywhere else loses its vias with only a
+# warning, so the run-time copy counts them from $(FLOW_OUT).
+$(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(call run,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF) \
+	  --reference-dir $(FLOW_OUT),6_4_layer_map)
+
+# The macro has a LEF abstract and no layout, so its cell stays empty.
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt
+	$(call run,env GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=cumbia_pre \
+	  -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,6_5_gds)
 
 # ----------------------------------------------------------------------
 # Layout picture
@@ -132,7 +189,7 @@ ci-flow: check-flow check-floorplan
 
 SIGNOFF_CONFIG := signoff/cumbia_pre.toml
 
-.PHONY: signoff-bench signoff-early ci
+.PHONY: signoff signoff-bench signoff-early ci
 
 SIGNOFF_CORES ?= 8
 
@@ -144,8 +201,13 @@ signoff-bench:
 signoff-early: $(FLOW_OUT)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_place.odb
 
+# The whole flow from RTL to GDS, then every check in both modes and
+# at both corners
+signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
 ci: TIMING_DRIVEN = 0
-ci: model-test signoff-bench ci-flow signoff-early
+ci: model-test check-reset-x signoff-bench ci-flow signoff-early
 
 # ----------------------------------------------------------------------
 # Model, vectors and local bench
@@ -175,6 +237,38 @@ $(BENCH_OUT)/obj/sim: $(DESIGN) $(DESIGN_FILES) tb/cumbia_pre_tb.sv tb/models/ic
 bench: $(BENCH_OUT)/obj/sim
 	python3 tb/run_local.py $(BENCH_OUT)/obj/sim
 
+# ----------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------
+
+XCHECK_OUT := build/xcheck
+
+# Icarus does not parse the kit model's specify block, so its run-time
+# copy drops it along with the OR of the write.
+$(XCHECK_OUT)/fakeram_256x64.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+	@mkdir -p $(@D)
+	sed -e '/specify/,/endspecify/d' -e 's/ | (mem\[addr_in\])//' $< > $@
+
+.PHONY: check-reset-x check-reset-x-fault
+check-reset-x: $(XCHECK_OUT)/fakeram_256x64.v
+	iverilog -g2012 -gno-assertions -o $(XCHECK_OUT)/xcheck -s reset_xcheck \
+	  $(DESIGN_FILES) tb/models/icg_cell_model.v $(XCHECK_OUT)/fakeram_256x64.v checks/reset_xcheck.sv \
+	  2> $(XCHECK_OUT)/build.log || { cat $(XCHECK_OUT)/build.log; exit 1; }
+	vvp -n $(XCHECK_OUT)/xcheck | tee $(XCHECK_OUT)/run.log
+	grep -q '^XCHECK PASS' $(XCHECK_OUT)/run.log
+
+# The same check on a copy of the RTL whose res_valid has lost its
+# reset: it must fail.
+check-reset-x-fault: $(XCHECK_OUT)/fakeram_256x64.v
+	@mkdir -p $(XCHECK_OUT)/fault
+	python3 checks/reset_xcheck_fault.py rtl/result_unit.sv $(XCHECK_OUT)/fault/result_unit.sv
+	iverilog -g2012 -gno-assertions -o $(XCHECK_OUT)/fault/xcheck -s reset_xcheck \
+	  $(subst rtl/result_unit.sv,$(XCHECK_OUT)/fault/result_unit.sv,$(DESIGN_FILES)) \
+	  tb/models/icg_cell_model.v $(XCHECK_OUT)/fakeram_256x64.v checks/reset_xcheck.sv 2> $(XCHECK_OUT)/fault/build.log
+	vvp -n $(XCHECK_OUT)/fault/xcheck | tee $(XCHECK_OUT)/fault/run.log | tail -n 3
+	grep -q '^XCHECK FAIL' $(XCHECK_OUT)/fault/run.log
+
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.v $(LOGS) $(REPORTS)
+	rm -rf $(FLOW_OUT)/stamps $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.v $(FLOW_OUT)/*.def $(FLOW_OUT)/*.gds \
+	  $(FLOW_OUT)/*.guide $(FLOW_OUT)/klayout.lyt $(LOGS) $(REPORTS)

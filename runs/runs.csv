@@ -9,3 +9,4 @@ place-03,2,place,-36.5,-160.5,-25.9,,,9997,45522,59.1,680,place-03.rst
 place-03ci,2,place,-58.8,-250.0,-25.6,,,9995,45503,59.0,97,place-03.rst
 checks-01,2,checks,,,,,,,,,288,checks-01.rst
 place-04,2,place,0.0,0.0,-25.7,,,9963,45150,59.1,780,place-04.rst
+checks-02,2,checks,,,,,,,,,2,checks-02.rst
