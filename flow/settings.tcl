@@ -83,6 +83,13 @@ set pin_layers       {M4 M6}
 set scan_swap        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains        8
+set reset_synchronizer {u_reset.rst_meta_n_reg u_reset.rst_sync_n_reg}
+
+# ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
 
@@ -102,6 +109,40 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.62
 set thread_count     8
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers     {BUFx12_ASAP7_75t_L}
+set clock_sink_pin    clk
+set trunk_width       {M5 0.048 M6 0.064}
+set trunk_spacing     {M5 0.048 M6 0.064}
+set hold_margin       10
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+set route_signal_layers M1-M7
+set route_clock_layers  M4-M7
+set route_threads       8
+
+# M1 carries the cell pins and M2 the follow-pin rails, so both keep
+# most of their tracks out of the global router's capacity.
+set route_adjustment {M1 0.8 M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set antenna_iterations 3
+
+# Fill goes in after routing, so it takes no decap cells, whose M1
+# can break spacing to the wires. The filler needs each flavor in use.
+set fill_cells {}
+foreach flavor $flavors {
+    foreach cell {FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
 
 # ----------------------------------------------------------------------
 # Timing corners

@@ -10,3 +10,7 @@ place-03ci,2,place,-58.8,-250.0,-25.6,,,9995,45503,59.0,97,place-03.rst
 checks-01,2,checks,,,,,,,,,288,checks-01.rst
 place-04,2,place,0.0,0.0,-25.7,,,9963,45150,59.1,780,place-04.rst
 checks-02,2,checks,,,,,,,,,2,checks-02.rst
+place-05,2,place,0.0,0.0,-25.7,,,9883,45150,58.6,767,route-01.rst
+cts-01,2,cts,0.0,0.0,0.0,,,10474,50945,62.1,140,route-01.rst
+route-01g,2,global route,-22.7,-560.1,-2.8,0,,10474,50945,62.1,35,route-01.rst
+route-01,2,route,,,,0,27,10474,50945,62.1,1104,route-01.rst

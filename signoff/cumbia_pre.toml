@@ -37,6 +37,34 @@ stage  = "layout"
 reason = "scan flops are swapped in and their chains stitched after synthesis, so the scan ports are rewired in the layout"
 
 # ----------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "res_data[48]", "res_data[49]", "res_data[50]", "res_data[51]", "res_data[52]", "res_data[53]",
+    "res_data[54]", "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]", "res_data[59]",
+    "res_data[60]", "res_data[61]", "res_data[62]", "res_data[63]", "res_data[64]", "res_data[65]",
+    "res_data[66]", "res_data[67]", "res_data[68]", "res_data[69]", "res_data[70]", "res_data[71]",
+    "res_data[72]", "res_data[73]", "res_data[74]", "res_data[75]", "res_data[76]", "res_data[77]",
+    "res_data[78]", "res_data[79]", "res_data[89]",
+]
+reason = "result bits 79:48 carry only the tap fields of lanes 2 and 3, which read zero at LANES = 2, and bit 89 is unused in every beat kind"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+# In shift the scan mux holds rst_n off the synchronizer, so the entry
+# covers the functional mode only.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asynchronous to clk and enters only the two-stage reset synchronizer"
+
+# ----------------------------------------------------------------------
 # Port environment and budgets beyond the limits
 # ----------------------------------------------------------------------
 

@@ -1,0 +1,185 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock tree, macro clock pins and timing repair
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+set out_dir $::env(FLOW_OUT)
+set reports $out_dir/reports
+set_thread_count $thread_count
+
+read_db $out_dir/5_1_scan.odb
+read_corners
+read_sdc constraints/flow.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The platform estimates clock wires at 51 ohm/um, and the tree runs on
+# M5 at 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Scan wires
+# ----------------------------------------------------------------------
+
+# Chains that reach back to their west pins leave a few long wires.
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, clocked well
+# before the lane registers. Their clock pins are taken off for the
+# build and hung on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm $clock_sink_pin]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        error "cts.tcl: [$inst getName] has no clock"
+    }
+    lappend macro_clocks [list $pin [$net getName]]
+    $pin disconnect
+}
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -root_buf  $clock_root_buffer \
+    -buf_list  $clock_buffers \
+    -apply_ndr none \
+    -dont_use_dummy_load \
+    -sink_clustering_enable
+
+# Clock nets below a net, through tree buffers and inverters but never
+# through a clock gate, with their depth
+proc tree_nets {net depth} {
+    set nets [list [list $net $depth]]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend nets {*}[tree_nets [$out getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $nets
+}
+
+# Clock gates have a CLK pin too, so a leaf is known by its flops.
+proc drives_registers {net} {
+    foreach term [$net getITerms] {
+        set master [[[$term getInst] getMaster] getName]
+        if {[$term isInputSignal] && [string match SDF* $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Each macro joins the nearest leaf net of its own ungated tree, so that
+# it sees the insertion delay of the lane registers beside it.
+set report [open $reports/5_cts_macro_clocks.txt w]
+foreach entry $macro_clocks {
+    lassign $entry pin root_name
+    set root [$block findNet $root_name]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach item [tree_nets $root 0] {
+        set net [lindex $item 0]
+        if {![drives_registers $net]} continue
+        foreach term [$net getITerms] {
+            if {![$term isOutputSignal]} continue
+            lassign [$term getAvgXY] found driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "cts.tcl: no register leaf under $root_name"
+    }
+    $pin connect $best
+    puts $report [format "%-48s %-32s %8.1f um" [[$pin getInst] getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+close $report
+
+# ----------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------
+
+# Every tree net above the leaves is trunk and takes double width and
+# spacing on M5 and M6.
+create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+set clock_net [[[$block findBTerm clk] getNet] getName]
+set trunk_count 0
+foreach item [tree_nets [$block findNet $clock_net] 0] {
+    set net [lindex $item 0]
+    if {[drives_registers $net]} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
+}
+puts "cts.tcl: clock_trunk rule on $trunk_count nets"
+
+# ----------------------------------------------------------------------
+# Timing repair at SS and FF
+# ----------------------------------------------------------------------
+
+# Port delays count from the mean arrival at the registers, which only
+# a built tree gives, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/5_cts_skew.rpt
+report_wns -max -digits 1 >  $reports/5_cts_before_repair.rpt
+report_tns -max -digits 1 >> $reports/5_cts_before_repair.rpt
+report_wns -min -digits 1 >> $reports/5_cts_before_repair.rpt
+report_tns -min -digits 1 >> $reports/5_cts_before_repair.rpt
+
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------
+# Timing at SS and FF
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+set timing $reports/5_cts_timing.rpt
+report_wns -max -digits 1 >  $timing
+report_tns -max -digits 1 >> $timing
+report_wns -min -digits 1 >> $timing
+report_tns -min -digits 1 >> $timing
+report_clock_skew -digits 1 >> $timing
+report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $timing
+report_checks -corner ss -path_delay max -path_group stall_broadcast -group_path_count 5 \
+    -digits 1 >> $timing
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+
+write_db $out_dir/5_cts.odb

@@ -1,0 +1,161 @@
+# ----------------------------------------------------------------------
+# scan_chains.py
+# Stitch the placed scan flops into eight chains
+# ----------------------------------------------------------------------
+
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+out_dir = os.environ["FLOW_OUT"]
+reports = f"{out_dir}/reports"
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{out_dir}/4_place.odb")
+block = design.getBlock()
+db = tech.getDB()
+dbu = block.getDbUnitsPerMicron()
+
+
+def setting(name):
+    return design.evalTclString(f"source flow/settings.tcl; set {name}")
+
+
+chain_count = int(setting("scan_chains"))
+sync_first, sync_second = setting("reset_synchronizer").split()
+port_buffer, buffer_in, buffer_out = setting("pass_buffer").split()
+port_buffer = db.findMaster(port_buffer)
+
+# ----------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------
+
+flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+if not flops:
+    sys.exit("scan_chains.py: no SDFH flop in the placed design")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# The synchronizer's first stage may drive nothing but the second, so the
+# second stage follows it in the chain and leaves the sort.
+first = block.findInst(sync_first)
+second = block.findInst(sync_second)
+if first is None or second is None:
+    sys.exit(f"scan_chains.py: no reset synchronizer ({sync_first}, {sync_second})")
+flops.remove(second)
+
+# ----------------------------------------------------------------------
+# Order by location
+# ----------------------------------------------------------------------
+
+# One band of equal flop count for each chain, south to north. A chain
+# runs through the stripes of its band east and west in turn. The stripe
+# count is even, so that it starts and ends near its pins on the west edge.
+stripes = 4
+flops.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0]))
+chains = []
+for index in range(chain_count):
+    band = flops[index * len(flops) // chain_count:(index + 1) * len(flops) // chain_count]
+    chain = []
+    for stripe in range(stripes):
+        part = band[stripe * len(band) // stripes:(stripe + 1) * len(band) // stripes]
+        direction = 1 if stripe % 2 == 0 else -1
+        chain += sorted(part, key=lambda inst: direction * centre(inst)[0])
+    chains.append(chain)
+
+for chain in chains:
+    if first in chain:
+        chain.insert(chain.index(first) + 1, second)
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+def place_near(inst, point):
+    inst.setLocation(point[0], point[1])
+    inst.setPlacementStatus("PLACED")
+
+
+def pin_point(bterm):
+    box = bterm.getBBox()
+    core = block.getCoreArea()
+    return (max(box.xMin(), core.xMin()), min(max(box.yMin(), core.yMin()), core.yMax()))
+
+
+def port_net(name):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        sys.exit(f"scan_chains.py: no port {name}")
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, name)
+        bterm.connect(net)
+    return bterm, net
+
+
+# The RTL ties every scan output low, so each tie cell is removed and
+# a buffer drives the port from the chain's last flop instead.
+def release_ties(net):
+    for term in list(net.getITerms()):
+        if term.getInst().getMaster().getName().startswith("TIE"):
+            odb.dbInst_destroy(term.getInst())
+        else:
+            sys.exit(f"scan_chains.py: {net.getName()} already has a load or driver")
+
+
+# ----------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------
+
+def output_net(flop):
+    net = flop.findITerm("QN").getNet()
+    if net is None:
+        net = odb.dbNet_create(block, f"{flop.getName()}_scan")
+        flop.findITerm("QN").connect(net)
+    return net
+
+
+report = open(f"{reports}/5_1_scan_chains.txt", "w")
+report.write(f"{'Chain':6s} {'Flops':>6s} {'Length':>10s}  First / last\n")
+for index, chain in enumerate(chains):
+    scan_in, in_net = port_net(f"scan_in[{index}]")
+    scan_out, out_net = port_net(f"scan_out[{index}]")
+
+    head = odb.dbInst_create(block, port_buffer, f"scan_in_buffer_{index}")
+    head_net = odb.dbNet_create(block, f"scan_in_buffered_{index}")
+    head.findITerm(buffer_in).connect(in_net)
+    head.findITerm(buffer_out).connect(head_net)
+    place_near(head, pin_point(scan_in))
+
+    previous = head_net
+    length = 0
+    last_point = pin_point(scan_in)
+    for flop in chain:
+        si = flop.findITerm("SI")
+        si.disconnect()
+        si.connect(previous)
+        point = centre(flop)
+        length += abs(point[0] - last_point[0]) + abs(point[1] - last_point[1])
+        last_point = point
+        previous = output_net(flop)
+
+    release_ties(out_net)
+    tail = odb.dbInst_create(block, port_buffer, f"scan_out_buffer_{index}")
+    tail.findITerm(buffer_in).connect(previous)
+    tail.findITerm(buffer_out).connect(out_net)
+    place_near(tail, pin_point(scan_out))
+    length += abs(pin_point(scan_out)[0] - last_point[0]) + abs(pin_point(scan_out)[1] - last_point[1])
+
+    report.write(f"{index:<6d} {len(chain):6d} {length / dbu:8.1f} um  "
+                 f"{chain[0].getName()} / {chain[-1].getName()}\n")
+report.close()
+
+lengths = [len(chain) for chain in chains]
+print(f"scan_chains.py: {sum(lengths)} flops in {chain_count} chains of {min(lengths)} to {max(lengths)}")
+design.writeDb(f"{out_dir}/5_1_scan.odb")
