@@ -49,7 +49,7 @@ for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         boxes["macro"].append(microns(inst.getBBox()))
-    elif master.getType() != "CORE_WELLTAP":
+    elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER"):
         boxes[unit.get(inst.getName(), "top")].append(microns(inst.getBBox()))
 
 json.dump({"die": microns(block.getDieArea()), "core": microns(block.getCoreArea()), "boxes": boxes},
