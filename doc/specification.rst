@@ -758,6 +758,28 @@ The vias between M6 and M7 use a cut pitch of 0.078 um and those
 between M8 and M9 a pitch of 0.114 um, which the kit's spacing rules
 need. The macros' M4 supply pins are strapped from M5.
 
+13.4 Scan Chains
+----------------
+
+The 6,812 scan flops form eight chains, from ``scan_in[i]`` to
+``scan_out[i]`` on the west edge, stitched by location: the flops are
+split into eight horizontal bands of equal count, and each chain runs
+through the stripes of its band east and west in turn. The chains hold
+851 or 852 flops. The SDFH flop has only an inverted output, so the
+data inverts at every flop of a chain. The reset synchronizer's second
+stage follows its first stage in a chain, so no chain ends on the
+first stage.
+
+13.5 Clock Tree
+---------------
+
+The clock tree is built for the registers and clock gates alone. The
+macros' clock pins are taken off before the tree is built and each is
+then hung on the nearest ungated leaf net of the register tree, so that
+the macros and the lane registers see the same insertion delay. Clock
+wires are estimated with the M5 resistance, and the trunk nets above
+the leaves take a non-default rule on M5 and M6.
+
 14 Sizes and Margins
 ====================
 
