@@ -14,3 +14,4 @@ place-05,2,place,0.0,0.0,-25.7,,,9883,45150,58.6,767,route-01.rst
 cts-01,2,cts,0.0,0.0,0.0,,,10474,50945,62.1,140,route-01.rst
 route-01g,2,global route,-22.7,-560.1,-2.8,0,,10474,50945,62.1,35,route-01.rst
 route-01,2,route,,,,0,27,10474,50945,62.1,1104,route-01.rst
+signoff-01,2,signoff,-1.9,-1.9,-9.2,0,27,10474,50945,62.6,1140,signoff-01.rst

@@ -18,9 +18,9 @@ is `doc/specification.rst`.
 The table gives each target of the specification against the latest
 measured figure and the run that made it. Placement figures come from
 run place-04 (RTL of commit a822eea); the routed figures come from the
-first whole sign-off run on run route-01 (commit d0ab843), which ended
-in SIGNOFF FAIL before its misses were listed. The block is **not
-signed off**.
+whole sign-off run on run route-01 (commit d0ab843), which ends in
+SIGNOFF OPEN with its misses listed in `signoff/pending` (run
+signoff-01). The block is **not signed off**.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
