@@ -50,6 +50,15 @@ foreach module $units {
 }
 flatten
 
+# Register arrays are mapped word by word before synthesis, so that every
+# flop keeps its element's name (fold_stage[1][4]). The memory pass of synth
+# would widen each array into one word named after element 0.
+memory -nowiden
+
+# The wires that registers drive are marked, because a net with aliases
+# otherwise keeps its alphabetically first name (fold_slot for fold_stage[2]).
+setattr -set register_name 1 {t:$*dff*} {%co:+[Q]} w:* %i
+
 # The lanes copy their operand selects on purpose to split their fanout,
 # and equal registers would otherwise be merged.
 setattr -set keep 1 w:*bcast_write_source* %ci1 w:*bcast_position_upper* %ci1
@@ -58,8 +67,9 @@ setattr -set keep 1 w:*bcast_write_source* %ci1 w:*bcast_position_upper* %ci1
 # Generic synthesis
 # ----------------------------------------------------------------------
 
-synth -top $top -booth -noabc -run :fine
-synth -top $top -booth -noabc -run fine:check
+# No FSM recoding, because one-hot state flops would take the binary bits' names.
+synth -top $top -booth -noabc -nofsm -run :fine
+synth -top $top -booth -noabc -nofsm -run fine:check
 opt_clean -purge
 
 # Flops take the names of the registers they hold.
