@@ -44,11 +44,14 @@ INPUTS_synth     := $(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc.script flo
 INPUTS_floorplan := $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/macros.py flow/pins.tcl flow/settings.tcl
 INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
 INPUTS_place     := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.py flow/place.tcl flow/settings.tcl $(SDC_FILES)
-INPUTS_scan      := $(FLOW_OUT)/4_place.odb flow/scan_chains.py flow/settings.tcl
-INPUTS_cts       := $(FLOW_OUT)/5_1_scan.odb flow/cts.tcl flow/settings.tcl $(SDC_FILES)
-INPUTS_groute    := $(FLOW_OUT)/5_cts.odb flow/global_route.tcl flow/settings.tcl $(SDC_FILES)
-INPUTS_droute    := $(FLOW_OUT)/6_1_route.odb flow/detail_route.tcl flow/settings.tcl
-INPUTS_finish    := $(FLOW_OUT)/6_2_route.odb flow/finish.tcl flow/settings.tcl
+INPUTS_tree      := $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_scan      := $(FLOW_OUT)/5_1_tree.odb flow/scan_chains.py flow/settings.tcl
+INPUTS_cts       := $(FLOW_OUT)/5_2_scan.odb flow/repair.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_groute    := $(FLOW_OUT)/5_cts.odb flow/global_route.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_droute    := $(FLOW_OUT)/6_1_route.odb flow/detail_route.tcl flow/settings.tcl flow/backend_settings.tcl
+INPUTS_eco       := $(FLOW_OUT)/6_2_route.odb flow/extract.tcl flow/eco.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_finish    := $(FLOW_OUT)/6_3_eco.odb flow/finish.tcl flow/settings.tcl flow/backend_settings.tcl
+INPUTS_extract   := $(FLOW_OUT)/6_final.odb flow/extract.tcl flow/settings.tcl
 
 VARS_synth := top=$(TOP)
 VARS_place := TIMING_DRIVEN=$(TIMING_DRIVEN)
@@ -61,11 +64,14 @@ $(STAMPS)/%.hash: FORCE
 $(STAMPS)/floorplan.hash: $(FLOW_OUT)/1_synth.v
 $(STAMPS)/pdn.hash:       $(FLOW_OUT)/2_floorplan.odb
 $(STAMPS)/place.hash:     $(FLOW_OUT)/3_pdn.odb
-$(STAMPS)/scan.hash:      $(FLOW_OUT)/4_place.odb
-$(STAMPS)/cts.hash:       $(FLOW_OUT)/5_1_scan.odb
+$(STAMPS)/tree.hash:      $(FLOW_OUT)/4_place.odb
+$(STAMPS)/scan.hash:      $(FLOW_OUT)/5_1_tree.odb
+$(STAMPS)/cts.hash:       $(FLOW_OUT)/5_2_scan.odb
 $(STAMPS)/groute.hash:    $(FLOW_OUT)/5_cts.odb
 $(STAMPS)/droute.hash:    $(FLOW_OUT)/6_1_route.odb
-$(STAMPS)/finish.hash:    $(FLOW_OUT)/6_2_route.odb
+$(STAMPS)/eco.hash:       $(FLOW_OUT)/6_2_route.odb
+$(STAMPS)/finish.hash:    $(FLOW_OUT)/6_3_eco.odb
+$(STAMPS)/extract.hash:   $(FLOW_OUT)/6_final.odb
 
 # Run one tool command with its log, and show the log's end if it fails.
 define run
@@ -80,17 +86,20 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place scan cts global-route route finish gds FORCE
+.PHONY: synth floorplan pdn place tree scan cts global-route route eco finish gds spef FORCE
 synth:        $(FLOW_OUT)/1_synth.v
 floorplan:    $(FLOW_OUT)/2_floorplan.odb
 pdn:          $(FLOW_OUT)/3_pdn.odb
 place:        $(FLOW_OUT)/4_place.odb
-scan:         $(FLOW_OUT)/5_1_scan.odb
+tree:         $(FLOW_OUT)/5_1_tree.odb
+scan:         $(FLOW_OUT)/5_2_scan.odb
 cts:          $(FLOW_OUT)/5_cts.odb
 global-route: $(FLOW_OUT)/6_1_route.odb
 route:        $(FLOW_OUT)/6_2_route.odb
+eco:          $(FLOW_OUT)/6_3_eco.odb
 finish:       $(FLOW_OUT)/6_final.odb
 gds:          $(FLOW_OUT)/6_final.gds
+spef:         $(FLOW_OUT)/6_final.spef
 
 $(FLOW_OUT)/1_synth.v: $(STAMPS)/synth.hash
 	@test -f $(DESIGN) || { echo "No $(DESIGN): the RTL file list is missing"; exit 1; }
@@ -109,11 +118,14 @@ $(FLOW_OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(call run,$(OPENROAD) flow/place.tcl,4_place)
 	$(call run,$(OPENROAD_PYTHON) flow/unit_cells.py $@ $(REPORTS)/4_place_units.txt,4_2_units)
 
-$(FLOW_OUT)/5_1_scan.odb: $(STAMPS)/scan.hash
-	$(call run,$(OPENROAD_PYTHON) flow/scan_chains.py,5_1_scan)
+$(FLOW_OUT)/5_1_tree.odb: $(STAMPS)/tree.hash
+	$(call run,$(OPENROAD) flow/cts.tcl,5_1_tree)
+
+$(FLOW_OUT)/5_2_scan.odb: $(STAMPS)/scan.hash
+	$(call run,$(OPENROAD_PYTHON) flow/scan_chains.py,5_2_scan)
 
 $(FLOW_OUT)/5_cts.odb: $(STAMPS)/cts.hash
-	$(call run,$(OPENROAD) flow/cts.tcl,5_cts)
+	$(call run,$(OPENROAD) flow/repair.tcl,5_cts)
 
 $(FLOW_OUT)/6_1_route.odb: $(STAMPS)/groute.hash
 	$(call run,$(OPENROAD) flow/global_route.tcl,6_1_route)
@@ -121,10 +133,20 @@ $(FLOW_OUT)/6_1_route.odb: $(STAMPS)/groute.hash
 $(FLOW_OUT)/6_2_route.odb: $(STAMPS)/droute.hash
 	$(call run,$(OPENROAD) flow/detail_route.tcl,6_2_route)
 
+# The ECO reads parasitics extracted in a session of their own, since
+# extraction drops the router's patches from the database in memory.
+$(FLOW_OUT)/6_3_eco.odb: $(STAMPS)/eco.hash
+	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_2_route.odb EXTRACT_SPEF=$(FLOW_OUT)/6_2_route.spef $(OPENROAD) flow/extract.tcl,6_3_extract)
+	$(call run,$(OPENROAD) flow/eco.tcl,6_3_eco)
+
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/finish.hash
-	$(call run,$(OPENROAD) flow/finish.tcl,6_3_finish)
+	$(call run,$(OPENROAD) flow/finish.tcl,6_4_finish)
 
 $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v: $(FLOW_OUT)/6_final.odb
+
+# SPEF of the final database, for the hand-off views and own reports
+$(FLOW_OUT)/6_final.spef: $(STAMPS)/extract.hash
+	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl,6_7_extract)
 
 # ----------------------------------------------------------------------
 # GDS
@@ -141,14 +163,14 @@ MACRO_LEF    := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(call run,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF) \
-	  --reference-dir $(FLOW_OUT),6_4_layer_map)
+	  --reference-dir $(FLOW_OUT),6_5_layer_map)
 
 # The macro has a LEF abstract and no layout, so its cell stays empty.
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt
 	$(call run,env GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=cumbia_pre \
 	  -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py,6_5_gds)
+	  -r $(FLOW_HOME)/util/def2stream.py,6_6_gds)
 
 # ----------------------------------------------------------------------
 # Layout picture
@@ -192,6 +214,7 @@ SIGNOFF_CONFIG := signoff/cumbia_pre.toml
 .PHONY: signoff signoff-bench signoff-early ci
 
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
 
 # Mutants and coverage repeat the bench runs many times, so they get
 # several cores.
@@ -202,9 +225,9 @@ signoff-early: $(FLOW_OUT)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_place.odb
 
 # The whole flow from RTL to GDS, then every check in both modes and
-# at both corners
+# at all corners
 signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 ci: TIMING_DRIVEN = 0
 ci: model-test check-reset-x signoff-bench ci-flow signoff-early

@@ -1,14 +1,15 @@
 # ----------------------------------------------------------------------
 # cts.tcl
-# Clock tree, macro clock pins and timing repair
+# Clock tree, macro clock pins and trunk rule
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/backend_settings.tcl
 set out_dir $::env(FLOW_OUT)
 set reports $out_dir/reports
 set_thread_count $thread_count
 
-read_db $out_dir/5_1_scan.odb
+read_db $out_dir/4_place.odb
 read_corners
 read_sdc constraints/flow.sdc
 source $platform_dir/setRC.tcl
@@ -20,14 +21,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------
-# Scan wires
-# ----------------------------------------------------------------------
-
-# Chains that reach back to their west pins leave a few long wires.
-estimate_parasitics -placement
-repair_design
 
 # ----------------------------------------------------------------------
 # Macro clock pins
@@ -123,9 +116,9 @@ close $report
 # Trunk rule
 # ----------------------------------------------------------------------
 
-# Every tree net above the leaves is trunk and takes double width and
-# spacing on M5 and M6.
-create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+# Every tree net above the leaves is trunk and takes double spacing on
+# M5 and M6.
+create_ndr -name clock_trunk -spacing $trunk_spacing
 set clock_net [[[$block findBTerm clk] getNet] getName]
 set trunk_count 0
 foreach item [tree_nets [$block findNet $clock_net] 0] {
@@ -136,50 +129,8 @@ foreach item [tree_nets [$block findNet $clock_net] 0] {
 }
 puts "cts.tcl: clock_trunk rule on $trunk_count nets"
 
-# ----------------------------------------------------------------------
-# Timing repair at SS and FF
-# ----------------------------------------------------------------------
-
-# Port delays count from the mean arrival at the registers, which only
-# a built tree gives, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
-
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_skew -digits 1 > $reports/5_cts_skew.rpt
-report_wns -max -digits 1 >  $reports/5_cts_before_repair.rpt
-report_tns -max -digits 1 >> $reports/5_cts_before_repair.rpt
-report_wns -min -digits 1 >> $reports/5_cts_before_repair.rpt
-report_tns -min -digits 1 >> $reports/5_cts_before_repair.rpt
+report_clock_skew -digits 1 > $reports/5_1_tree_skew.rpt
 
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin $hold_margin
-
-# ----------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# ----------------------------------------------------------------------
-# Timing at SS and FF
-# ----------------------------------------------------------------------
-
-estimate_parasitics -placement
-set timing $reports/5_cts_timing.rpt
-report_wns -max -digits 1 >  $timing
-report_tns -max -digits 1 >> $timing
-report_wns -min -digits 1 >> $timing
-report_tns -min -digits 1 >> $timing
-report_clock_skew -digits 1 >> $timing
-report_checks -corner ss -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1 >> $timing
-report_checks -corner ss -path_delay max -path_group stall_broadcast -group_path_count 5 \
-    -digits 1 >> $timing
-report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-
-write_db $out_dir/5_cts.odb
+write_db $out_dir/5_1_tree.odb

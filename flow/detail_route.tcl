@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/backend_settings.tcl
 set out_dir $::env(FLOW_OUT)
 set reports $out_dir/reports
 set_thread_count $route_threads
@@ -24,16 +25,7 @@ detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
 # DRC count
 # ----------------------------------------------------------------------
 
-set markers 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "*violation type:*" $line]} {
-            incr markers
-        }
-    }
-    close $file
-}
+set markers [drc_markers $drc_report]
 set summary [open $reports/6_2_route_drc_count.txt w]
 puts $summary "Detailed route DRC markers: $markers"
 close $summary

@@ -4,11 +4,12 @@
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
+source flow/backend_settings.tcl
 set out_dir $::env(FLOW_OUT)
 set reports $out_dir/reports
 set_thread_count $thread_count
 
-read_db $out_dir/6_2_route.odb
+read_db $out_dir/6_3_eco.odb
 
 # ----------------------------------------------------------------------
 # Fill

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # scan_chains.py
-# Stitch the placed scan flops into eight chains
+# Stitch the scan flops into eight chains by clock leaf
 # ----------------------------------------------------------------------
 
 import os
@@ -13,7 +13,7 @@ out_dir = os.environ["FLOW_OUT"]
 reports = f"{out_dir}/reports"
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{out_dir}/4_place.odb")
+design.readDb(f"{out_dir}/5_1_tree.odb")
 block = design.getBlock()
 db = tech.getDB()
 dbu = block.getDbUnitsPerMicron()
@@ -51,7 +51,7 @@ if first is None or second is None:
 flops.remove(second)
 
 # ----------------------------------------------------------------------
-# Order by location
+# Order by location and clock leaf
 # ----------------------------------------------------------------------
 
 # One band of equal flop count for each chain, south to north. A chain
@@ -59,15 +59,51 @@ flops.remove(second)
 # count is even, so that it starts and ends near its pins on the west edge.
 stripes = 4
 flops.sort(key=lambda inst: (centre(inst)[1], centre(inst)[0]))
-chains = []
-for index in range(chain_count):
-    band = flops[index * len(flops) // chain_count:(index + 1) * len(flops) // chain_count]
-    chain = []
+
+
+def leaf(inst):
+    net = inst.findITerm("CLK").getNet()
+    return net.getName() if net is not None else ""
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# Neighbours on one clock leaf see next to no skew, while a link between
+# leaves can need a hold buffer. Each step takes, among the next flops of
+# the stripe order, the nearest one, a flop on another leaf counting as
+# that much further away.
+window = 48
+leaf_penalty = 10.0 * dbu
+
+
+def stitch_order(band):
+    order = []
     for stripe in range(stripes):
         part = band[stripe * len(band) // stripes:(stripe + 1) * len(band) // stripes]
         direction = 1 if stripe % 2 == 0 else -1
-        chain += sorted(part, key=lambda inst: direction * centre(inst)[0])
-    chains.append(chain)
+        order += sorted(part, key=lambda inst: direction * centre(inst)[0])
+    chain = [order.pop(0)]
+    passed = 0
+    while order:
+        point = centre(chain[-1])
+        clock = leaf(chain[-1])
+        if passed >= window:
+            best = order[0]
+        else:
+            best = min(order[:window], key=lambda inst: distance(centre(inst), point)
+                       + (leaf_penalty if leaf(inst) != clock else 0))
+        passed = passed + 1 if best is not order[0] else 0
+        order.remove(best)
+        chain.append(best)
+    return chain
+
+
+chains = []
+for index in range(chain_count):
+    band = flops[index * len(flops) // chain_count:(index + 1) * len(flops) // chain_count]
+    chains.append(stitch_order(band))
 
 for chain in chains:
     if first in chain:
@@ -121,8 +157,8 @@ def output_net(flop):
     return net
 
 
-report = open(f"{reports}/5_1_scan_chains.txt", "w")
-report.write(f"{'Chain':6s} {'Flops':>6s} {'Length':>10s}  First / last\n")
+report = open(f"{reports}/5_2_scan_chains.txt", "w")
+report.write(f"{'Chain':6s} {'Flops':>6s} {'Leaf changes':>12s} {'Length':>10s}  First / last\n")
 for index, chain in enumerate(chains):
     scan_in, in_net = port_net(f"scan_in[{index}]")
     scan_out, out_net = port_net(f"scan_out[{index}]")
@@ -152,10 +188,11 @@ for index, chain in enumerate(chains):
     place_near(tail, pin_point(scan_out))
     length += abs(pin_point(scan_out)[0] - last_point[0]) + abs(pin_point(scan_out)[1] - last_point[1])
 
-    report.write(f"{index:<6d} {len(chain):6d} {length / dbu:8.1f} um  "
+    changes = sum(leaf(a) != leaf(b) for a, b in zip(chain, chain[1:]))
+    report.write(f"{index:<6d} {len(chain):6d} {changes:12d} {length / dbu:8.1f} um  "
                  f"{chain[0].getName()} / {chain[-1].getName()}\n")
 report.close()
 
 lengths = [len(chain) for chain in chains]
 print(f"scan_chains.py: {sum(lengths)} flops in {chain_count} chains of {min(lengths)} to {max(lengths)}")
-design.writeDb(f"{out_dir}/5_1_scan.odb")
+design.writeDb(f"{out_dir}/5_2_scan.odb")

@@ -111,51 +111,18 @@ set place_density    0.62
 set thread_count     8
 
 # ----------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------
-
-set clock_wire_layer  M5
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_buffers     {BUFx12_ASAP7_75t_L}
-set clock_sink_pin    clk
-set trunk_width       {M5 0.048 M6 0.064}
-set trunk_spacing     {M5 0.048 M6 0.064}
-set hold_margin       10
-
-# ----------------------------------------------------------------------
-# Routing and fill
-# ----------------------------------------------------------------------
-
-set route_signal_layers M1-M7
-set route_clock_layers  M4-M7
-set route_threads       8
-
-# M1 carries the cell pins and M2 the follow-pin rails, so both keep
-# most of their tracks out of the global router's capacity.
-set route_adjustment {M1 0.8 M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set antenna_iterations 3
-
-# Fill goes in after routing, so it takes no decap cells, whose M1
-# can break spacing to the wires. The filler needs each flavor in use.
-set fill_cells {}
-foreach flavor $flavors {
-    foreach cell {FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavor
-    }
-}
-
-# ----------------------------------------------------------------------
 # Timing corners
 # ----------------------------------------------------------------------
 
-# SS for setup, FF for hold; the macro has one typical view for both.
-proc read_corners {} {
+# SS for setup, FF for hold, TT for the ECO; the macro has one typical
+# view for all.
+proc read_corners {{corners {ss ff}}} {
     global flavors macro_lib
     # Liberty groups that the kit's files repeat or misplace
     suppress_message STA 1212
     suppress_message STA 1140
-    define_corners ss ff
-    foreach corner {ss ff} {
+    define_corners {*}$corners
+    foreach corner $corners {
         foreach file [kit_libs [string toupper $corner] $flavors] {
             read_liberty -corner $corner $file
         }

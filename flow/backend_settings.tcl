@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------------
+# backend_settings.tcl
+# Settings of the clock tree, routing and ECO stages
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers     {BUFx12_ASAP7_75t_L}
+set clock_sink_pin    clk
+set hold_margin       5
+
+# M5 takes only wires of its table widths, so the trunk rule doubles
+# the spacing and keeps the drawn width.
+set trunk_spacing     {M5 0.048 M6 0.064}
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+set route_signal_layers M1-M7
+set route_clock_layers  M4-M7
+set route_threads       8
+
+# M1 carries the cell pins and M2 the follow-pin rails, so both keep
+# most of their tracks out of the global router's capacity.
+set route_adjustment {M1 0.8 M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set antenna_iterations 3
+set route_hold_margin  5
+
+# ----------------------------------------------------------------------
+# Timing ECO on extracted parasitics
+# ----------------------------------------------------------------------
+
+# Port delays count from the register nearest the mean arrival. With
+# three corners in one session that register lies up to 7 ps from the
+# mean at SS, while sign-off picks one for each corner, so the hold
+# margin covers the difference (run eco-01).
+set eco_corners      {ss tt ff}
+set eco_setup_margin 3
+set eco_hold_margin  8
+
+# Fill goes in after routing, so it takes no decap cells, whose M1
+# can break spacing to the wires. The filler needs each flavor in use.
+set fill_cells {}
+foreach flavor $flavors {
+    foreach cell {FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+
+# ----------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------
+
+proc drc_markers {report} {
+    set markers 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] "\n"] {
+            if {[string match "*violation type:*" $line]} {
+                incr markers
+            }
+        }
+        close $file
+    }
+    return $markers
+}
