@@ -224,10 +224,22 @@ signoff-bench:
 signoff-early: $(FLOW_OUT)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_place.odb
 
-# The whole flow from RTL to GDS, then every check in both modes and
-# at all corners
+# The whole flow from RTL to GDS, every check of the sign-off in both
+# modes and at all corners, then the project's own checks and the
+# hand-off views
 signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) own-checks handoff
+
+.PHONY: own-checks own-faults handoff
+
+own-checks: check-floorplan check-reset-x check-scan check-clocks report-stall
+
+# Each own check on a planted bad input, where it must fail
+own-faults: check-faults check-reset-x-fault check-scan-fault check-clocks-fault check-views-fault
+
+handoff: views
+	$(MAKE) check-views
 
 ci: TIMING_DRIVEN = 0
 ci: model-test check-reset-x signoff-bench ci-flow signoff-early
@@ -290,6 +302,12 @@ check-reset-x-fault: $(XCHECK_OUT)/fakeram_256x64.v
 	  tb/models/icg_cell_model.v $(XCHECK_OUT)/fakeram_256x64.v checks/reset_xcheck.sv 2> $(XCHECK_OUT)/fault/build.log
 	vvp -n $(XCHECK_OUT)/fault/xcheck | tee $(XCHECK_OUT)/fault/run.log | tail -n 3
 	grep -q '^XCHECK FAIL' $(XCHECK_OUT)/fault/run.log
+
+# ----------------------------------------------------------------------
+# Further targets
+# ----------------------------------------------------------------------
+
+include $(wildcard mk/*.mk)
 
 .PHONY: clean-flow
 clean-flow:

@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------
+# stall_broadcast.tcl
+# Setup and hold of the stall_broadcast path group
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set corner     $::env(REPORT_CORNER)
+set report_dir $::env(REPORT_DIR)
+set odb_file   $::env(REPORT_ODB)
+set spef_file  $::env(REPORT_SPEF)
+file mkdir $report_dir
+
+foreach file [list $odb_file $spef_file] {
+    if {![file readable $file]} {
+        puts "STALL_BROADCAST ERROR: $file is missing"
+        exit 1
+    }
+}
+
+# ----------------------------------------------------------------------
+# Design, parasitics and functional constraints
+# ----------------------------------------------------------------------
+
+# Liberty groups that the kit's files repeat or misplace
+suppress_message STA 1212
+suppress_message STA 1140
+foreach file [kit_libs $corner $flavors] {
+    read_liberty $file
+}
+read_liberty $macro_lib
+
+read_db $odb_file
+read_spef $spef_file
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# ----------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------
+
+set group    stall_broadcast
+set fields   {slew capacitance fanout input_pin net}
+set summary  {}
+set failed   0
+
+foreach {check delay} {setup max hold min} {
+    set report_file $report_dir/stall_broadcast_${corner}_$check.rpt
+
+    # One path per endpoint gives the endpoint count and the misses.
+    set ends [find_timing_paths -path_group $group -path_delay $delay -sort_by_slack \
+                  -group_path_count 1000000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        puts "STALL_BROADCAST ERROR: no $check path in group $group at $corner"
+        set failed 1
+        continue
+    }
+    set failing 0
+    foreach end $ends {
+        if {[get_property $end slack] < 0} {
+            incr failing
+        }
+    }
+    set worst [lindex $ends 0]
+    set line [format "%s %s %-5s worst %+7.1f ps, %5d endpoints, %4d failing, from %s to %s" \
+                  $group $corner $check [get_property $worst slack] [llength $ends] $failing \
+                  [get_full_name [get_property $worst startpoint]] \
+                  [get_full_name [get_property $worst endpoint]]]
+    lappend summary $line
+
+    set out [open $report_file w]
+    puts $out "Path group $group, mode func, corner $corner, $check"
+    puts $out "Database   $odb_file"
+    puts $out "Parasitics $spef_file"
+    puts $out $line
+    puts $out ""
+    close $out
+    report_checks -path_group $group -path_delay $delay -group_path_count 10 \
+        -endpoint_path_count 1 -format end >> $report_file
+    report_checks -path_group $group -path_delay $delay -group_path_count 10 \
+        -endpoint_path_count 1 -format summary >> $report_file
+    report_checks -path_group $group -path_delay $delay -group_path_count 3 \
+        -endpoint_path_count 1 -format full_clock_expanded -fields $fields -digits 1 >> $report_file
+}
+
+set out [open $report_dir/stall_broadcast_$corner.txt w]
+foreach line $summary {
+    puts $line
+    puts $out $line
+}
+close $out
+exit $failed
