@@ -761,14 +761,18 @@ need. The macros' M4 supply pins are strapped from M5.
 13.4 Scan Chains
 ----------------
 
-The 6,812 scan flops form eight chains, from ``scan_in[i]`` to
-``scan_out[i]`` on the west edge, stitched by location: the flops are
-split into eight horizontal bands of equal count, and each chain runs
-through the stripes of its band east and west in turn. The chains hold
-851 or 852 flops. The SDFH flop has only an inverted output, so the
-data inverts at every flop of a chain. The reset synchronizer's second
-stage follows its first stage in a chain, so no chain ends on the
-first stage.
+The 6,789 scan flops form eight chains, from ``scan_in[i]`` to
+``scan_out[i]`` on the west edge. They are stitched after the clock
+tree is built. The flops are split into eight horizontal bands of equal
+count, one for each chain, and each band is split into four stripes
+that the chain runs through east and west in turn, so that it starts
+and ends near the west edge. Each step of a chain takes the nearest of
+the next 48 flops in that order, where a flop on another clock leaf
+counts as 10 um further away, so that most links join flops of one
+leaf and need no hold buffer. The chains hold 848 to 850 flops. The
+SDFH flop has only an inverted output, so the data inverts at every
+flop of a chain. The reset synchronizer's second stage follows its
+first stage in a chain, so no chain ends on the first stage.
 
 13.5 Clock Tree
 ---------------
@@ -778,7 +782,8 @@ macros' clock pins are taken off before the tree is built and each is
 then hung on the nearest ungated leaf net of the register tree, so that
 the macros and the lane registers see the same insertion delay. Clock
 wires are estimated with the M5 resistance, and the trunk nets above
-the leaves take a non-default rule on M5 and M6.
+the leaves take a non-default rule of double spacing on M5 and M6. M5
+takes only wires of its drawn widths, so the rule keeps the width.
 
 14 Sizes and Margins
 ====================
@@ -804,7 +809,18 @@ The main ranges follow from 10-bit samples and N up to 256.
   150.552 x 120.420 um, a ratio of 1.2502 (run place-04).
 - Macro rows: 2 x 42 um of the 116.1 um core height, which leaves a
   middle band of about 32 um.
-- Cells: 44,326 at synthesis and 45,150 placed (plus 2,732 taps),
-  against the planned 48,000 (run place-04). The block holds 6,812
-  flops, all with scan twins, and 29 clock gates (12 a lane, 2 in the
-  sequencer, 3 in the result unit).
+- Cells: 43,859 at synthesis, 44,364 placed (plus 2,732 taps) and
+  48,537 after the clock tree, hold repair and the ECO, against the
+  planned 48,000 (run route-02). The block holds 6,789 flops, all with
+  scan twins, and 29 clock gates (12 a lane, 2 in the sequencer, 3 in
+  the result unit).
+
+15 RTL Freeze
+=============
+
+The RTL is frozen at commit a822eea, whose ``rtl/`` tree the whole
+sign-off runs were built from. The outline at freeze is the die of
+150.552 x 120.420 um (18,129.5 um\ :sup:`2`), with the core of 145.152
+x 116.100 um, and is held to it from then on. A later change of the RTL
+needs a reason from a report, a review or a failing test, and is listed
+in the review table with that reason.

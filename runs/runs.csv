@@ -15,3 +15,13 @@ cts-01,2,cts,0.0,0.0,0.0,,,10474,50945,62.1,140,route-01.rst
 route-01g,2,global route,-22.7,-560.1,-2.8,0,,10474,50945,62.1,35,route-01.rst
 route-01,2,route,,,,0,27,10474,50945,62.1,1104,route-01.rst
 signoff-01,2,signoff,-1.9,-1.9,-9.2,0,27,10474,50945,62.6,1140,signoff-01.rst
+eco-01,2,eco,4.8,0.0,-1.3,0,5,10474,50955,62.6,600,eco-01.rst
+cts-02,2,cts,0.0,0.0,0.0,,,,,,90,cts-02.rst
+place-06,2,place,-29.1,-1039.0,-25.7,,,9953,44364,59.1,740,route-02.rst
+cts-03,2,cts,0.0,0.0,0.0,,,10393,48107,61.7,119,route-02.rst
+route-02g,2,global route,0.0,0.0,0.0,0,,10405,48261,61.7,113,route-02.rst
+route-02,2,route,,,,0,0,10405,48261,61.7,990,route-02.rst
+eco-02,2,eco,14.1,0.0,8.0,0,0,10425,48537,61.9,822,route-02.rst
+signoff-02,2,signoff,18.0,0.0,2.4,0,0,10425,48537,61.9,1028,route-02.rst
+signoff-03,2,signoff,18.0,0.0,2.4,0,0,10425,48537,62.3,1020,signoff-03.rst
+checks-03,2,checks,,,,,,,,,600,checks-03.rst

@@ -11,65 +11,61 @@ on a 96-bit valid/ready stream. The acquisition stream also leaves
 unchanged, five cycles later, for the trace memory. The specification
 is `doc/specification.rst`.
 
-![Cells of the routed run route-01 by unit: lane 0 blue, lane 1 cyan, sequencer red, configuration orange, result unit green, macros grey](doc/layout.png)
+![Cells of the routed run route-02 by unit: lane 0 blue, lane 1 cyan, sequencer red, configuration orange, result unit green, macros grey](doc/layout.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it. Placement figures come from
-run place-04 (RTL of commit a822eea); the routed figures come from the
-whole sign-off run on run route-01 (commit d0ab843), which ends in
-SIGNOFF OPEN with its misses listed in `signoff/pending` (run
-signoff-01). The block is **not signed off**.
+measured figure. The figures come from `make signoff` on commit 2eeb78d
+(run route-02, RTL frozen at commit a822eea), whose whole sign-off run
+with `--record` (run signoff-03) ends in **SIGNOFF PASS** with 28 checks
+passed and `signoff/pending` empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 888.8 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | -1.9 ps (one endpoint); +176 ps at FF | sign-off on route-01 |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | -9.2 ps at SS, -3.6 ps at FF (at most six endpoints) | sign-off on route-01 |
-| Placed cells | about 48,000 | 45,150 at placement; 50,945 after the clock tree and hold repair | place-04, route-01 |
-| Macros | 4 to 8 `fakeram_256x64` | 4 (`LANES` = 2) | place-04 |
-| Outline | 1.25 : 1 | die 150.552 x 120.420 um (1.2502) | place-04 |
-| Utilization | 54% at the start | 54.0% sized, 58.6% placed, 62.6% routed | place-04, route-01 |
-| Cycles per transform | at most 5,800 | 5,457 | bench run 1 (workload) |
-| Pass-through latency | 5 cycles | 5 cycles, checked in every cycle of all 12 runs | bench |
-| Bench, gate-level runs | every run passes | 12 of 12 on RTL, synthesized and final netlists | sign-off on route-01 |
-| Line and branch coverage | 90% | 98.8% lines, 98.4% branches | sign-off on route-01 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0%; the survivors change no output | sign-off on route-01 |
-| SLVT share | at most 35% | 0% | route-01 |
-| Signal layers | M1 to M7 | M1 to M7 (M7 31 um) | sign-off on route-01 |
-| Routing and DRC | no marker | 27 router and 12 deck markers, all from the clock trunk rule on M5 | sign-off on route-01 |
-| LVS, equivalence, crossings | pass | pass | sign-off on route-01 |
-| RTL against netlist | pass | 386 of 7,099 registers differ (cause open) | sign-off on route-01 |
-| Static IR drop | 3% per rail | 1.42% at 48.5 mW | sign-off on route-01 |
-| Clock skew, port skew, clock slew | 5% of the period or 30 ps, 60 ps slew | 49.8 ps skew, 22.4 ps at port registers, 44.3 ps slew | sign-off on route-01 |
-| Scan | full scan, 8 chains | 6,812 SDFH flops in eight chains of 851 or 852 | route-01 |
+| Setup, func, 888.8 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +18.0 ps at SS, +125.5 at TT, +175.4 at FF | signoff-03 |
+| Hold, func and shift, 8 ps uncertainty | slack >= 0 | +2.4 ps at SS, +7.4 at TT, +2.7 at FF | signoff-03 |
+| Setup, shift, 10 ns | slack >= 0 | +6.77 ns at SS | signoff-03 |
+| Placed cells | about 48,000 | 43,859 synthesized, 44,364 placed, 48,537 routed (plus 2,732 taps) | route-02 |
+| Macros | 4 to 8 `fakeram_256x64` | 4 (`LANES` = 2) | route-02 |
+| Outline | 1.25 : 1 | die 150.552 x 120.420 um (1.2502), 18,129.5 um2 | route-02 |
+| Utilization | 54% at the start | 54.0% sized, 59.1% placed, 62.3% routed | route-02, signoff-03 |
+| Cycles per transform | at most 5,800 | 5,457 (5,412 at the ports) | signoff-03 bench |
+| Pass-through latency | 5 cycles | 5 cycles, checked in every cycle of all 12 runs | signoff-03 bench |
+| Bench, gate-level runs | every run passes | 12 of 12 on RTL, synthesized and final netlists | signoff-03 |
+| Line and branch coverage | 90% | 98.8% lines, 98.4% branches | signoff-03 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0%; the survivors change no output | signoff-03 |
+| RTL against netlist | proved equal | every register, clock, reset and macro input; one point on 64 random runs | signoff-03 |
+| SLVT share | at most 35% | 12 of 48,537 cells | route-02 |
+| Signal layers | M1 to M7 | M1 to M7 (M7 60 um), 250.7 mm of wire | signoff-03 |
+| Routing and DRC | no marker | 0 router and 0 deck markers; LVS clean | signoff-03 |
+| Static IR drop | 3% per rail | 1.28% VDD, 1.38% VSS at 48.5 mW | signoff-03 |
+| Clock skew, port registers, clock slew | 5% of the period, 60 ps slew | 59.6 ps skew, port registers within 20.3 ps of the mean, 56.6 ps slew | signoff-03 |
+| Scan | full scan, 8 chains | 6,789 SDFH flops in chains of 848 to 850, each flushed in simulation | route-02, own check |
 
-## Closed and open
+## Open items and weaknesses
 
-Closed: the specification, interface and review table; the bit-exact
-model with its tests (taps against a direct least-squares solve,
-crosstalk with and without aggressors); the full RTL; the self-checking
-testbench with twelve runs; the constraints for `func`, `shift` and the
-flow; the flow from RTL to GDS with its CI gate and floorplan check,
-each seen to fail on planted faults (run checks-01), and the four-state
-reset check (run checks-02).
+Nothing is open in `signoff/pending`. The following stand beside the
+sign-off:
 
-Open, each with its figure in `signoff/pending`:
-
-- Setup (-1.9 ps) and hold (-9.2 ps) after routing: no timing repair
-  runs after global routing, and hold is repaired on placement
-  parasitics only (run route-01).
-- 27 router and 12 deck markers on M5, where the clock trunk rule's
-  double width is not one of M5's drawn widths (run route-01).
-- RTL against the final netlist: 386 registers' next states differ,
-  while the netlist equals the synthesized one; the cause lies between
-  the RTL and synthesis and is not yet found.
-- Hand-off views (LEF, Liberty, SPEF) and the project's own scripts for
-  scan shift, clock skew and the `stall_broadcast` report are not built
-  yet, and the RTL is not frozen.
+- Hold slack is thin: +2.4 ps at SS on an input port path
+  (`acq_data[12]`). The flow's ECO times port paths with the register
+  nearest the mean at all three corners, and the sign-off with one for
+  each corner, so the ECO keeps an 8 ps hold margin (run eco-01).
+- Clock slew at TT is 56.6 ps against the 60 ps limit.
+- The timing views carry only the late clock-to-output of each output,
+  so a top's hold on the block's outputs reads 6 to 18 ps better than
+  flat timing. The integrator must keep that margin.
+- One compare point of the RTL comparison,
+  `u_sequencer.first_position[9]`, rests on 64 random runs of 20,000
+  cycles, not on a proof.
+- The sign-off's drc judged 42 of the die's 208 windows, as it draws
+  them.
 - Three mutant survivors remain, each shown to change nothing at the
-  ports; the testbench README gives the reasons and the counter bits
-  that no run of the time budget reaches.
+  ports; the testbench README gives the reasons.
+- The scan check flushes patterns at logic level without delays; shift
+  timing is left to the sign-off's `shift` mode, and capture is not
+  simulated.
 - The locked limits give `cells = 96000`, twice the planned 48,000 of
   the requirements. It only loosens the synthesis size bar.
 - The block is flat, so no flat timing across levels applies.
@@ -86,16 +82,39 @@ database. `.ci/run` calls it with an empty home.
 
 The project needs these tools: `signoff` (the sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`,
-Verilator, Python 3 with NumPy, the KLayout Python module (for the
-layout picture) and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`.
+Verilator, Icarus Verilog, Python 3 with NumPy, the KLayout Python
+module (for the layout picture) and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Sign-off and hand-off
+
+    make signoff
+
+It builds everything from RTL to GDS, runs `signoff run
+signoff/cumbia_pre.toml` whole (both modes, SS, TT and FF), then the
+project's own checks and the hand-off views. The RTL is frozen at
+commit a822eea (specification, section 15). The own checks are:
+
+| Target | Checks | Result on route-02 |
+|---|---|---|
+| `check-scan` | Flushes patterns through every chain of the final netlist in Icarus | 8 chains, 6,789 of 6,789 flops, no mismatch |
+| `check-reset-x` | No control output is unknown after reset, in four-state simulation | pass |
+| `check-floorplan` | Utilization, outline ratio, pin sides, macro orientations, SLVT share, scan flops | pass |
+| `check-clocks` | Clock arrivals at registers, macros, clock gates and port registers, a session per corner | pass at SS, TT and FF |
+| `report-stall` | The `stall_broadcast` path group at SS and FF | worst paths in `runs/stall_broadcast-route-02.txt` |
+
+`make own-faults` runs each own check on a planted bad input, where it
+must fail (run checks-03). `make handoff` writes the abstract LEF, a
+Liberty view for each corner, the netlist, SPEF, GDS and SDCs with a
+manifest under `build/flow/views/`, and compares the views with flat
+timing.
 
 ## Other targets
 
 | Target | Does |
 |---|---|
-| `make synth floorplan pdn place scan cts global-route route finish gds` | Flow stages, one database each under `build/flow/` |
-| `make signoff` | Everything from RTL to GDS, then the whole sign-off run |
+| `make synth floorplan pdn place tree scan cts global-route route eco finish gds` | Flow stages, one database each under `build/flow/` |
+| `make spef` | Extracts the final database as the sign-off does |
 | `make bench` | The twelve bench runs locally with Verilator |
 | `make vectors` | Regenerates `tests/cases/` from the model |
 | `make check-faults` | Plants faults in the placed design and runs the checks on each |
@@ -106,12 +125,13 @@ layout picture) and the ASAP7 platform of OpenROAD-flow-scripts in
 | Folder | Holds |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | Testbench, its run list and pending list |
+| `tb/` | Testbench and its run list |
 | `model/` | Reference model, its tests and the vector generator |
 | `tests/cases/` | Generated vectors |
 | `constraints/` | SDC files by clock and interface, and one per mode |
 | `flow/` | Flow stages (Tcl and OpenDB Python) |
-| `checks/` | The project's own CI checks and their planted faults |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `checks/` | The project's own checks and their planted faults |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `mk/` | Make rules of the own checks and the hand-off views |
 | `doc/` | Specification, interface, microarchitecture, review table |
 | `runs/` | Run table and records |
