@@ -64,3 +64,20 @@ output_ns = [0.0, 0.400]
 [[goal]]
 figure = "bench_transform_cycles"
 max    = 5800
+
+# ----------------------------------------------------------------------
+# Outline, held from RTL freeze
+# ----------------------------------------------------------------------
+
+# Die of 150.552 x 120.420 um, sized at RTL freeze for 54% starting
+# utilization at 1.25 : 1 (west-east to north-south).
+[[goal]]
+figure = "die_area_um2"
+min    = 18129
+max    = 18130
+
+[[goal]]
+figure = "outline_ratio"
+value  = "die_width_um / die_height_um"
+min    = 1.248
+max    = 1.253
