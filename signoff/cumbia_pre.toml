@@ -68,7 +68,14 @@ reason = "rst_n is asynchronous to clk and enters only the two-stage reset synch
 # Port environment and budgets beyond the limits
 # ----------------------------------------------------------------------
 
-# Every port is driven by an LVT BUFx2 and loaded with 4 fF.
+# The clock pin is driven by a leaf of the top's clock tree. The entry
+# comes ahead of the general one, which it would otherwise only tighten.
+[[timing.port]]
+name    = ["clk"]
+driver  = "BUFx8_ASAP7_75t_L"
+load_ff = 4
+
+# Every other port is driven by an LVT BUFx2 and loaded with 4 fF.
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_L"
