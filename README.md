@@ -48,6 +48,12 @@ passed and `signoff/pending` empty.
 Nothing is open in `signoff/pending`. The following stand beside the
 sign-off:
 
+- Since signoff-03 the clk pin is modelled as driven by a BUFx8, a
+  leaf of the top's clock tree, in place of the BUFx2 of the other
+  inputs. On the route-02 layout only the sign-off's timing and sdc
+  groups were run with it: setup +18.0 ps and hold +5.4 ps at the worst
+  corner. The whole sign-off has not been run again.
+
 - Hold slack is thin: +2.4 ps at SS on an input port path
   (`acq_data[12]`). The flow's ECO times port paths with the register
   nearest the mean at all three corners, and the sign-off with one for
