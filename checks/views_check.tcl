@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # views_check.tcl
-# Hand-off timing views against flat timing
+# Hand-off views and constraints against flat timing
 # ----------------------------------------------------------------------
 
 set side      $::env(CHECK_SIDE)
@@ -8,63 +8,120 @@ set corner    $::env(CHECK_CORNER)
 set views_dir $::env(VIEWS_OUT)
 set check_dir $::env(CHECK_DIR)
 
+# Port groups as the constraints budget them
+set port_groups {
+    acquisition  {acq_valid acq_data*}
+    result_ready {res_ready}
+    reset        {rst_n}
+    scan_enable  {scan_en}
+    scan_input   {scan_in*}
+    pass_through {pt_valid pt_data*}
+    result       {res_valid res_data*}
+    scan_output  {scan_out*}
+}
+
 # ----------------------------------------------------------------------
-# Comparison of the tables of every corner
+# Comparison
 # ----------------------------------------------------------------------
 
-# The model holds one clock-to-output, the late one, for setup and hold
-# alike, so the early one is listed against flat timing but not judged.
+# Each pair holds the side under test and its reference: the views
+# against the flat block under the views' own constraints, and the
+# hand-off SDC against the sign-off SDC on the flat block. A port fails
+# where its slack differs by more than the tolerance, or where only one
+# side times it.
 if {$side eq "compare"} {
     set tolerance $::env(CHECK_TOLERANCE)
-    set judged    {setup_slack hold_slack clock_to_output_max}
 
     proc read_table {path} {
-        set values {}
+        set rows {}
+        if {![file exists $path]} {
+            return $rows
+        }
         set file [open $path]
         foreach line [split [string trim [read $file]] \n] {
-            lassign [split $line \t] corner port quantity value
-            dict set values [list $port $quantity] $value
+            lassign [split $line \t] group port setup hold
+            dict set rows $port [list $group $setup $hold]
         }
         close $file
-        return $values
+        return $rows
     }
 
-    set lines [list [format "%-6s %-12s %-20s %10s %10s %8s  %s" corner port quantity flat view diff result]]
-    set failures 0
-    foreach one $corner {
-        set flat [read_table $check_dir/flat_$one.tsv]
-        set view [read_table $check_dir/view_$one.tsv]
-        if {![dict size $flat]} {
-            lappend lines "$one: no flat timing"
-            incr failures
+    proc worst {values} {
+        set values [lsearch -all -inline -not -exact $values ""]
+        if {![llength $values]} {
+            return -
         }
-        dict for {key flat_value} $flat {
-            lassign $key port quantity
-            if {![dict exists $view $key]} {
-                lappend lines [format "%-6s %-12s %-20s %10.2f %10s %8s  %s" $one $port $quantity $flat_value - - FAIL]
-                incr failures
-                continue
-            }
-            set view_value [dict get $view $key]
-            set difference [expr {$view_value - $flat_value}]
-            if {$quantity ni $judged} {
-                set result "not judged"
-            } elseif {abs($difference) > $tolerance} {
-                set result FAIL
-                incr failures
-            } else {
-                set result pass
-            }
-            lappend lines [format "%-6s %-12s %-20s %10.2f %10.2f %8.2f  %s" \
-                $one $port $quantity $flat_value $view_value $difference $result]
+        return [format %.2f [tcl::mathfunc::min {*}$values]]
+    }
+
+    set pairs {}
+    foreach one $corner {
+        lappend pairs [list $one view/flat view_$one flat_$one]
+        foreach mode $::env(CHECK_MODES) {
+            lappend pairs [list $one $mode/sdc handoff_${mode}_$one signoff_${mode}_$one]
         }
     }
-    lappend lines "tolerance $tolerance ps; $failures over it"
+
+    set format "%-6s %-10s %-13s %-6s %9s %9s %8s %6s  %s"
+    set lines [list [format $format corner compared group check reference tested "max diff" ports result]]
+    set failures 0
+    foreach pair $pairs {
+        lassign $pair one label tested reference
+        set tested_rows    [read_table $check_dir/$tested.tsv]
+        set reference_rows [read_table $check_dir/$reference.tsv]
+        if {![dict size $tested_rows] || ![dict size $reference_rows]} {
+            lappend lines "$one $label: no table of $tested or $reference"
+            incr failures
+            continue
+        }
+        dict for {group patterns} $port_groups {
+            foreach {check column} {setup 1 hold 2} {
+                set reference_values {}
+                set tested_values {}
+                set largest 0.0
+                set ports 0
+                set result pass
+                dict for {port row} $reference_rows {
+                    if {[lindex $row 0] ne $group} continue
+                    incr ports
+                    set reference_value [lindex $row $column]
+                    set tested_value ""
+                    if {[dict exists $tested_rows $port]} {
+                        set tested_value [lindex [dict get $tested_rows $port] $column]
+                    }
+                    lappend reference_values $reference_value
+                    lappend tested_values $tested_value
+                    if {($reference_value eq "") != ($tested_value eq "")} {
+                        set result FAIL
+                    } elseif {$reference_value ne ""} {
+                        set difference [expr {abs($tested_value - $reference_value)}]
+                        set largest [expr {max($largest, $difference)}]
+                        if {$difference > $tolerance} {
+                            set result FAIL
+                        }
+                    }
+                }
+                if {!$ports} {
+                    set result FAIL
+                } elseif {[worst $reference_values] eq "-" && [worst $tested_values] eq "-" && $result eq "pass"} {
+                    set result "not timed"
+                }
+                if {$result eq "FAIL"} {
+                    incr failures
+                }
+                lappend lines [format $format $one $label $group $check [worst $reference_values] \
+                    [worst $tested_values] [format %.2f $largest] $ports $result]
+            }
+        }
+    }
+    lappend lines "tolerance $tolerance ps; $failures rows over it"
 
     set file [open $check_dir/views_check.txt w]
     puts $file [join $lines \n]
     close $file
-    puts [join $lines \n]
+    foreach line $lines {
+        puts $line
+    }
     if {$failures} {
         puts "VIEWS CHECK FAIL"
         exit 1
@@ -76,9 +133,6 @@ if {$side eq "compare"} {
 source flow/settings.tcl
 set_thread_count $::env(VIEWS_THREADS)
 
-set input_ports  {acq_valid res_ready scan_en}
-set output_ports {res_valid pt_valid scan_out[0]}
-
 # ----------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------
@@ -86,18 +140,19 @@ set output_ports {res_valid pt_valid scan_out[0]}
 suppress_message STA 1212
 suppress_message STA 1140
 
-if {$side eq "flat"} {
+if {$side ne "view"} {
     set source_dir $::env(VIEWS_SOURCE)
-    read_db $source_dir/6_final.odb
     foreach file [kit_libs $corner $flavors] {
         read_liberty $file
     }
     read_liberty $macro_lib
+    read_db $source_dir/6_final.odb
     read_spef $source_dir/6_final.spef
 } else {
     read_lef $tech_lef
     read_lef $views_dir/cumbia_pre.lef
-    read_liberty $views_dir/cumbia_pre_$corner.lib
+    read_liberty -max $views_dir/cumbia_pre_$corner.lib
+    read_liberty -min $views_dir/cumbia_pre_${corner}_early.lib
 
     # One-instance top, written from the abstract's signal pins
     set buses {}
@@ -137,41 +192,66 @@ if {$side eq "flat"} {
 # ----------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc flow/views.sdc
-
-# Ports are timed from and to the clock edge at the block's clk pin.
-set_input_delay  0 -clock clk [get_ports $input_ports]
-set_output_delay 0 -clock clk [get_ports $output_ports]
+switch $side {
+    flat - view {
+        # Ports are timed from and to the clock edge at the clk port,
+        # so the check sees the views' own arcs.
+        read_sdc flow/views.sdc
+        set inputs {}
+        set outputs {}
+        foreach port [get_ports [concat {*}[dict values $port_groups]]] {
+            if {[get_property $port direction] eq "input"} {
+                lappend inputs $port
+            } else {
+                lappend outputs $port
+            }
+        }
+        set_input_delay  0 -clock clk $inputs
+        set_output_delay 0 -clock clk $outputs
+    }
+    signoff {
+        read_sdc constraints/$::env(CHECK_MODE).sdc
+    }
+    handoff {
+        read_sdc $views_dir/cumbia_pre_$::env(CHECK_MODE)_$corner.sdc
+    }
+    default {
+        error "views_check.tcl: unknown side $side"
+    }
+}
 
 # ----------------------------------------------------------------------
 # Port timing
 # ----------------------------------------------------------------------
 
-proc worst_path {direction port side} {
-    set path [find_timing_paths -$direction [get_ports $port] -path_delay $side -group_path_count 1]
-    if {[llength $path] != 1} {
-        error "views_check: no $side path $direction $port"
+# Worst setup and hold slack of every port of the groups, empty where
+# nothing is timed
+proc worst_slack {port delay} {
+    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set worst ""
+    foreach end [find_timing_paths $direction $port -path_delay $delay -group_path_count 1] {
+        set slack [sta::time_sta_ui [$end slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
     }
-    return $path
-}
-
-proc picoseconds {seconds} {
-    return [format %.2f [sta::time_sta_ui $seconds]]
+    return [expr {$worst eq "" ? "" : [format %.2f $worst]}]
 }
 
 set rows {}
-foreach port $input_ports {
-    lappend rows [list $corner $port setup_slack [picoseconds [[worst_path from $port max] slack]]]
-    lappend rows [list $corner $port hold_slack  [picoseconds [[worst_path from $port min] slack]]]
-}
-foreach port $output_ports {
-    lappend rows [list $corner $port clock_to_output_max [picoseconds [[worst_path to $port max] data_arrival_time]]]
-    lappend rows [list $corner $port clock_to_output_min [picoseconds [[worst_path to $port min] data_arrival_time]]]
+set ports 0
+dict for {group patterns} $port_groups {
+    foreach port [get_ports $patterns] {
+        lappend rows [join [list $group [get_full_name $port] [worst_slack $port max] [worst_slack $port min]] \t]
+        incr ports
+    }
 }
 
-set file [open $check_dir/${side}_$corner.tsv w]
-foreach row $rows {
-    puts $file [join $row \t]
+set name $side
+if {$side in {signoff handoff}} {
+    append name _$::env(CHECK_MODE)
 }
+set file [open $check_dir/${name}_$corner.tsv w]
+puts $file [join $rows \n]
 close $file
-puts [join $rows \n]
+puts "$name $corner: $ports ports"

@@ -7,14 +7,15 @@ VIEWS_SOURCE   ?= $(FLOW_OUT)
 VIEWS_OUT      ?= $(FLOW_OUT)/views
 VIEWS_THREADS  ?= 2
 VIEWS_CORNERS  := SS TT FF
+VIEWS_MODES    := func shift
 VIEWS_OPENROAD := openroad -exit -no_init -threads $(VIEWS_THREADS)
 
-# Sign-off's own SDCs for func and shift, with the files that they source
-VIEWS_SDC := constraints/func.sdc constraints/shift.sdc \
-  $(addprefix constraints/,$(sort $(shell sed -n 's|^source \$$constraints_dir/||p' constraints/func.sdc constraints/shift.sdc)))
+# Hand-off SDCs, one for each mode and corner
+VIEWS_SDC := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),cumbia_pre_$(mode)_$(corner).sdc))
 
-VIEWS_FILES := cumbia_pre.lef $(foreach corner,$(VIEWS_CORNERS),cumbia_pre_$(corner).lib) \
-  cumbia_pre.v cumbia_pre.spef cumbia_pre.gds $(VIEWS_SDC)
+VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),cumbia_pre_$(corner).lib cumbia_pre_$(corner)_early.lib)
+
+VIEWS_FILES := cumbia_pre.lef $(VIEWS_LIBS) cumbia_pre.v cumbia_pre.spef cumbia_pre.gds $(VIEWS_SDC)
 
 VIEWS_ENV := VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_THREADS=$(VIEWS_THREADS)
 
@@ -22,21 +23,35 @@ VIEWS_ENV := VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_THREADS=$
 # Views
 # ----------------------------------------------------------------------
 
-.PHONY: views check-views check-views-fault
+.PHONY: views check-views check-views-fault check-views-fault-corner check-views-fault-early
 views: $(VIEWS_OUT)/manifest.sha256
 
 $(VIEWS_OUT)/cumbia_pre.lef: $(VIEWS_SOURCE)/6_final.odb flow/views.tcl flow/settings.tcl
 	@mkdir -p $(@D)
 	$(call run,env $(VIEWS_ENV) VIEWS_CORNER=abstract $(VIEWS_OPENROAD) flow/views.tcl,views_abstract)
 
-$(VIEWS_OUT)/cumbia_pre_%.lib: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/views.tcl flow/views.sdc flow/settings.tcl
-	@mkdir -p $(@D)
-	$(call run,env $(VIEWS_ENV) VIEWS_CORNER=$* $(VIEWS_OPENROAD) flow/views.tcl,views_$*)
+# The late and the early model of a corner come from one session.
+define views_corner
+$(VIEWS_OUT)/cumbia_pre_$(1).lib $(VIEWS_OUT)/cumbia_pre_$(1)_early.lib &: \
+  $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/views.tcl flow/views.sdc flow/settings.tcl
+	@mkdir -p $$(@D)
+	$$(call run,env $$(VIEWS_ENV) VIEWS_CORNER=$(1) $$(VIEWS_OPENROAD) flow/views.tcl,views_$(1))
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
 
-# One corner after the other, so that with the abstract no more than
-# two sessions run at once
-$(VIEWS_OUT)/cumbia_pre_TT.lib: | $(VIEWS_OUT)/cumbia_pre_SS.lib
-$(VIEWS_OUT)/cumbia_pre_FF.lib: | $(VIEWS_OUT)/cumbia_pre_TT.lib
+$(VIEWS_OUT)/cumbia_pre_%.sdc: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/handoff_sdc.tcl \
+  flow/settings.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	$(call run,env $(VIEWS_ENV) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
+	  HANDOFF_SDC=$@ $(VIEWS_OPENROAD) flow/handoff_sdc.tcl,handoff_sdc_$*)
+
+# Each timing session waits for the one before it, so that with the
+# abstract no more than two sessions run at once.
+VIEWS_SESSIONS := $(foreach corner,$(VIEWS_CORNERS),cumbia_pre_$(corner).lib \
+  $(foreach mode,$(VIEWS_MODES),cumbia_pre_$(mode)_$(corner).sdc))
+views_after = $(eval $(VIEWS_OUT)/$(word 1,$(1)): | $(VIEWS_OUT)/$(word 2,$(1)))
+$(foreach pair,$(join $(wordlist 2,$(words $(VIEWS_SESSIONS)),$(VIEWS_SESSIONS)),$(addprefix :,$(VIEWS_SESSIONS))),\
+  $(if $(filter :%,$(pair)),,$(call views_after,$(subst :, ,$(pair)))))
 
 $(VIEWS_OUT)/cumbia_pre.v: $(VIEWS_SOURCE)/6_final.v
 	@mkdir -p $(@D)
@@ -50,10 +65,6 @@ $(VIEWS_OUT)/cumbia_pre.gds: $(VIEWS_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_OUT)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(VIEWS_OUT)/manifest.sha256: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 	cd $(VIEWS_OUT) && sha256sum $(VIEWS_FILES) > manifest.sha256
 
@@ -63,39 +74,78 @@ $(VIEWS_OUT)/manifest.sha256: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 
 # The check reads the set as it lies and builds nothing in it, so that a
 # missing or changed view fails instead of being made again.
-VIEWS_CHECK      = $(VIEWS_OUT)_check
+VIEWS_CHECK = $(VIEWS_OUT)_check
 
 # Largest difference from flat timing (ps)
 VIEWS_TOLERANCE ?= 3
+
+# Corners and modes that the check times
+VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
+VIEWS_CHECK_MODES   ?= $(VIEWS_MODES)
+
+views_session = env $(VIEWS_ENV) CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_DIR=$(VIEWS_CHECK) \
+  $(VIEWS_OPENROAD) checks/views_check.tcl > $(VIEWS_CHECK)/$(1)_$(3)_$(2).log 2>&1 \
+  || { tail -n 20 $(VIEWS_CHECK)/$(1)_$(3)_$(2).log; exit 1; }
 
 check-views:
 	@for file in manifest.sha256 $(VIEWS_FILES); do \
 	  test -s $(VIEWS_OUT)/$$file || { echo "check-views: missing view $$file"; exit 1; }; \
 	done
 	cd $(VIEWS_OUT) && sha256sum --quiet --strict -c manifest.sha256
+	@rm -rf $(VIEWS_CHECK)
 	@mkdir -p $(VIEWS_CHECK)
-	@for corner in $(VIEWS_CORNERS); do \
+	@for corner in $(VIEWS_CHECK_CORNERS); do \
 	  for side in flat view; do \
 	    echo "check-views: $$side $$corner"; \
-	    env $(VIEWS_ENV) CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_DIR=$(VIEWS_CHECK) \
-	      $(VIEWS_OPENROAD) checks/views_check.tcl > $(VIEWS_CHECK)/$${side}_$$corner.log 2>&1 \
-	      || { tail -n 20 $(VIEWS_CHECK)/$${side}_$$corner.log; exit 1; }; \
+	    $(call views_session,$${side},$${corner},views); \
+	  done; \
+	  for mode in $(VIEWS_CHECK_MODES); do \
+	    for side in signoff handoff; do \
+	      echo "check-views: $$side $$mode $$corner"; \
+	      $(call views_session,$${side},$${corner},$${mode}); \
+	    done; \
 	  done; \
 	done
-	env $(VIEWS_ENV) CHECK_SIDE=compare CHECK_CORNER="$(VIEWS_CORNERS)" CHECK_DIR=$(VIEWS_CHECK) \
-	  CHECK_TOLERANCE=$(VIEWS_TOLERANCE) $(VIEWS_OPENROAD) checks/views_check.tcl
+	env $(VIEWS_ENV) CHECK_SIDE=compare CHECK_CORNER="$(VIEWS_CHECK_CORNERS)" CHECK_MODES="$(VIEWS_CHECK_MODES)" \
+	  CHECK_DIR=$(VIEWS_CHECK) CHECK_TOLERANCE=$(VIEWS_TOLERANCE) $(VIEWS_OPENROAD) checks/views_check.tcl
 
-# The same check on a copy of the set whose SS Liberty is the FF one,
-# with its manifest made again: it must fail on the timing alone.
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+# Each fault is a copy of the set with one change and its manifest made
+# again, checked at SS alone: it must fail on the timing.
 VIEWS_FAULT := $(VIEWS_OUT)_fault
 
-check-views-fault:
+define views_fault_copy
 	rm -rf $(VIEWS_FAULT)
-	@mkdir -p $(VIEWS_FAULT)/constraints
+	@mkdir -p $(VIEWS_FAULT)
 	@for file in $(VIEWS_FILES); do ln -s $(abspath $(VIEWS_OUT))/$$file $(VIEWS_FAULT)/$$file; done
-	rm $(VIEWS_FAULT)/cumbia_pre_SS.lib
-	cp $(VIEWS_OUT)/cumbia_pre_FF.lib $(VIEWS_FAULT)/cumbia_pre_SS.lib
+endef
+
+define views_fault_run
 	cd $(VIEWS_FAULT) && sha256sum $(VIEWS_FILES) > manifest.sha256
-	$(MAKE) --no-print-directory check-views VIEWS_OUT=$(VIEWS_FAULT) > $(VIEWS_FAULT)/check.log 2>&1 || true
-	grep -E '^(SS .*FAIL|tolerance|VIEWS CHECK)' $(VIEWS_FAULT)/check.log
+	$(MAKE) --no-print-directory check-views VIEWS_OUT=$(VIEWS_FAULT) VIEWS_CHECK_CORNERS=SS \
+	  VIEWS_CHECK_MODES="$(1)" > $(VIEWS_FAULT)/check.log 2>&1 || true
+	grep -E '(FAIL|^tolerance|^VIEWS CHECK)' $(VIEWS_FAULT)/check.log
 	grep -q '^VIEWS CHECK FAIL' $(VIEWS_FAULT)/check.log
+endef
+
+check-views-fault: check-views-fault-corner check-views-fault-early
+
+# The SS views and the func SDC at SS are those of FF.
+check-views-fault-corner:
+	$(views_fault_copy)
+	rm $(VIEWS_FAULT)/cumbia_pre_SS.lib $(VIEWS_FAULT)/cumbia_pre_SS_early.lib $(VIEWS_FAULT)/cumbia_pre_func_SS.sdc
+	cp $(VIEWS_OUT)/cumbia_pre_FF.lib $(VIEWS_FAULT)/cumbia_pre_SS.lib
+	cp $(VIEWS_OUT)/cumbia_pre_FF_early.lib $(VIEWS_FAULT)/cumbia_pre_SS_early.lib
+	cp $(VIEWS_OUT)/cumbia_pre_func_FF.sdc $(VIEWS_FAULT)/cumbia_pre_func_SS.sdc
+	$(call views_fault_run,func)
+
+# The early SS view holds the late arcs, as the model writer gives them.
+check-views-fault-early:
+	$(views_fault_copy)
+	rm $(VIEWS_FAULT)/cumbia_pre_SS_early.lib
+	sed 's/^library (cumbia_pre_SS)/library (cumbia_pre_SS_early)/' $(VIEWS_OUT)/cumbia_pre_SS.lib \
+	  > $(VIEWS_FAULT)/cumbia_pre_SS_early.lib
+	$(call views_fault_run,)

@@ -59,9 +59,12 @@ sign-off:
   nearest the mean at all three corners, and the sign-off with one for
   each corner, so the ECO keeps an 8 ps hold margin (run eco-01).
 - Clock slew at TT is 56.6 ps against the 60 ps limit.
-- The timing views carry only the late clock-to-output of each output,
-  so a top's hold on the block's outputs reads 6 to 18 ps better than
-  flat timing. The integrator must keep that margin.
+- Each corner now has an early timing view beside the late one (read
+  with `read_liberty -min`), and hand-off SDCs per mode and corner with
+  every value written in. On route-02 the views matched flat timing
+  within 0.4 ps in setup and hold for every port group, and the
+  hand-off SDCs matched the sign-off's within 0.01 ps. The views were
+  not yet rebuilt through `make signoff`.
 - One compare point of the RTL comparison,
   `u_sequencer.first_position[9]`, rests on 64 random runs of 20,000
   cycles, not on a proof.
