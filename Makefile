@@ -17,7 +17,7 @@ REPORTS       := $(FLOW_OUT)/reports
 OPENROAD        := openroad -exit -no_init -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -exit
 
-export FLOW_OUT TIMING_DRIVEN
+export FLOW_OUT TIMING_DRIVEN THREADS
 
 # ----------------------------------------------------------------------
 # Design sources
@@ -44,12 +44,14 @@ INPUTS_synth     := $(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc.script flo
 INPUTS_floorplan := $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/macros.py flow/pins.tcl flow/settings.tcl
 INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
 INPUTS_place     := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.py flow/place.tcl flow/settings.tcl $(SDC_FILES)
-INPUTS_tree      := $(FLOW_OUT)/4_place.odb flow/cts.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_gates     := $(FLOW_OUT)/4_place.odb flow/clock_gates.py flow/free_sites.py flow/settings.tcl flow/backend_settings.tcl
+INPUTS_spares    := $(FLOW_OUT)/4_3_gates.odb flow/spares.py flow/free_sites.py flow/settings.tcl
+INPUTS_tree      := $(FLOW_OUT)/4_4_spares.odb flow/cts.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
 INPUTS_scan      := $(FLOW_OUT)/5_1_tree.odb flow/scan_chains.py flow/settings.tcl
 INPUTS_cts       := $(FLOW_OUT)/5_2_scan.odb flow/repair.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
 INPUTS_groute    := $(FLOW_OUT)/5_cts.odb flow/global_route.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
 INPUTS_droute    := $(FLOW_OUT)/6_1_route.odb flow/detail_route.tcl flow/settings.tcl flow/backend_settings.tcl
-INPUTS_eco       := $(FLOW_OUT)/6_2_route.odb flow/extract.tcl flow/eco.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_eco       := $(FLOW_OUT)/6_2_route.odb flow/extract.tcl flow/eco.tcl flow/port_reference.tcl flow/port_timing.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
 INPUTS_finish    := $(FLOW_OUT)/6_3_eco.odb flow/finish.tcl flow/settings.tcl flow/backend_settings.tcl
 INPUTS_extract   := $(FLOW_OUT)/6_final.odb flow/extract.tcl flow/settings.tcl
 
@@ -64,7 +66,9 @@ $(STAMPS)/%.hash: FORCE
 $(STAMPS)/floorplan.hash: $(FLOW_OUT)/1_synth.v
 $(STAMPS)/pdn.hash:       $(FLOW_OUT)/2_floorplan.odb
 $(STAMPS)/place.hash:     $(FLOW_OUT)/3_pdn.odb
-$(STAMPS)/tree.hash:      $(FLOW_OUT)/4_place.odb
+$(STAMPS)/gates.hash:     $(FLOW_OUT)/4_place.odb
+$(STAMPS)/spares.hash:    $(FLOW_OUT)/4_3_gates.odb
+$(STAMPS)/tree.hash:      $(FLOW_OUT)/4_4_spares.odb
 $(STAMPS)/scan.hash:      $(FLOW_OUT)/5_1_tree.odb
 $(STAMPS)/cts.hash:       $(FLOW_OUT)/5_2_scan.odb
 $(STAMPS)/groute.hash:    $(FLOW_OUT)/5_cts.odb
@@ -86,11 +90,13 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place tree scan cts global-route route eco finish gds spef FORCE
+.PHONY: synth floorplan pdn place gates spares tree scan cts global-route route eco finish gds spef FORCE
 synth:        $(FLOW_OUT)/1_synth.v
 floorplan:    $(FLOW_OUT)/2_floorplan.odb
 pdn:          $(FLOW_OUT)/3_pdn.odb
 place:        $(FLOW_OUT)/4_place.odb
+gates:        $(FLOW_OUT)/4_3_gates.odb
+spares:       $(FLOW_OUT)/4_4_spares.odb
 tree:         $(FLOW_OUT)/5_1_tree.odb
 scan:         $(FLOW_OUT)/5_2_scan.odb
 cts:          $(FLOW_OUT)/5_cts.odb
@@ -117,6 +123,13 @@ $(FLOW_OUT)/4_place.odb: $(STAMPS)/place.hash
 	$(call run,$(OPENROAD_PYTHON) flow/scan_swap.py,4_1_scan)
 	$(call run,$(OPENROAD) flow/place.tcl,4_place)
 	$(call run,$(OPENROAD_PYTHON) flow/unit_cells.py $@ $(REPORTS)/4_place_units.txt,4_2_units)
+
+# Large clock gates split by place, then spare cells in empty sites
+$(FLOW_OUT)/4_3_gates.odb: $(STAMPS)/gates.hash
+	$(call run,$(OPENROAD_PYTHON) flow/clock_gates.py $(FLOW_OUT)/4_place.odb $@ $(REPORTS)/4_3_gates.txt,4_3_gates)
+
+$(FLOW_OUT)/4_4_spares.odb: $(STAMPS)/spares.hash
+	$(call run,$(OPENROAD_PYTHON) flow/spares.py $(FLOW_OUT)/4_3_gates.odb $@ $(REPORTS)/4_4_spares.txt,4_4_spares)
 
 $(FLOW_OUT)/5_1_tree.odb: $(STAMPS)/tree.hash
 	$(call run,$(OPENROAD) flow/cts.tcl,5_1_tree)

@@ -251,6 +251,12 @@ def is_scan_flop(cell):
     return cell.startswith("SDF")
 
 
+# Spare flops have every input tied until an ECO uses them, so they are
+# counted apart and never in a chain.
+def is_spare(instance):
+    return instance.startswith("spare_")
+
+
 def buffer_kind(cell):
     if re.match(r"(BUF|HB)\w*_ASAP7_75t_", cell):
         return 0
@@ -333,9 +339,10 @@ def walk_chains(netlist, modules):
             net = pins["QN"][0]
         chains.append({"flops": flops, "inversions": inversions})
 
-    scan_flops = [name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell)]
+    scan_flops = [name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell) and not is_spare(name)]
+    spares = [name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell) and is_spare(name)]
     unchained = sorted(set(scan_flops) - set(chained))
-    return chains, scan_flops, unchained
+    return chains, scan_flops, unchained, spares
 
 
 # ----------------------------------------------------------------------
@@ -470,7 +477,7 @@ def simulate(netlist_path, platform, folder):
 # tie-low net, which only the simulation can see.
 def corrupt(source, target, kind, platform):
     netlist = Netlist(source)
-    chains, _, _ = walk_chains(netlist, kit_modules(platform))
+    chains, _, _, _ = walk_chains(netlist, kit_modules(platform))
     flops = chains[3]["flops"]
     text = open(source).read()
 
@@ -521,8 +528,9 @@ def check(netlist_path, folder, platform):
     netlist = Netlist(netlist_path)
     modules = kit_modules(platform)
     write_cells(netlist, modules, f"{folder}/cells.v")
-    chains, scan_flops, unchained = walk_chains(netlist, modules)
-    print(f"netlist  {netlist_path}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops")
+    chains, scan_flops, unchained, spares = walk_chains(netlist, modules)
+    print(f"netlist  {netlist_path}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
+          f"{len(spares)} spare flops")
 
     streams, free, rows, cycles = stimulus(netlist, chains)
     open(f"{folder}/stimulus.txt", "w").write("\n".join(rows) + "\n")
@@ -556,8 +564,10 @@ def check(netlist_path, folder, platform):
         polarity = "inverted" if invert else "true"
         print(f"{index:<6d} {length:6d} {polarity:>9s} {compared:9d} {mismatches:11d}  {first or '-'}")
 
-    total = sum(len(chain["flops"]) for chain in chains)
-    print(f"chained  {total} of {len(scan_flops)} scan flops")
+    chained = {name for chain in chains for name in chain["flops"]}
+    print(f"chained  {len(chained & set(scan_flops))} of {len(scan_flops)} scan flops")
+    if spares:
+        print(f"spares   {len(spares)} spare flops, {len(chained & set(spares))} of them in a chain")
     if unchained:
         failed = True
         print(f"unchained {len(unchained)} scan flops, first {', '.join(unchained[:4])}")

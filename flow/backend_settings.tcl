@@ -11,7 +11,18 @@ set clock_wire_layer  M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers     {BUFx12_ASAP7_75t_L}
 set clock_sink_pin    clk
+
+# Clock gates with more sinks than this are split by place before the
+# tree (flow/clock_gates.py), so that each gated subtree stays one or
+# two buffer levels deep.
+set clock_gate_max_sinks 160
 set hold_margin       5
+
+# The kit's hold buffers, which the placement dont_use list takes out
+# with every *xp* cell. Each gives more delay per cell than a BUFx2, so
+# hold repair after the tree, at global route and in the ECO may use
+# them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # M5 takes only wires of its table widths, so the trunk rule doubles
 # the spacing and keeps the drawn width.
@@ -35,13 +46,14 @@ set route_hold_margin  5
 # Timing ECO on extracted parasitics
 # ----------------------------------------------------------------------
 
-# Port delays count from the register nearest the mean arrival. With
-# three corners in one session that register lies up to 7 ps from the
-# mean at SS, while sign-off picks one for each corner, so the hold
-# margin covers the difference (run eco-01).
+# The ECO times its ports again in one session for each corner, as
+# sign-off does, and moves its port delays to read no better there, so
+# the hold margin is the plain repair margin of the earlier stages. On
+# route-02 the ECO's hold after repair read within 0.1 ps of a fresh
+# extraction in single-corner sessions at SS, TT and FF (run eco-02).
 set eco_corners      {ss tt ff}
 set eco_setup_margin 3
-set eco_hold_margin  8
+set eco_hold_margin  5
 
 # Fill goes in after routing, so it takes no decap cells, whose M1
 # can break spacing to the wires. The filler needs each flavor in use.

@@ -9,7 +9,7 @@ set out_dir $::env(FLOW_OUT)
 set reports $out_dir/reports
 set_thread_count $thread_count
 
-read_db $out_dir/4_place.odb
+read_db $out_dir/4_4_spares.odb
 read_corners
 read_sdc constraints/flow.sdc
 source $platform_dir/setRC.tcl
@@ -70,20 +70,25 @@ proc tree_nets {net depth} {
     return $nets
 }
 
-# Clock gates have a CLK pin too, so a leaf is known by its flops.
+# Clock gates have a CLK pin too, so a leaf is known by its flops, or by
+# a macro once the macros have their leaf buffers.
 proc drives_registers {net} {
     foreach term [$net getITerms] {
         set master [[[$term getInst] getMaster] getName]
-        if {[$term isInputSignal] && [string match SDF* $master]} {
+        if {[$term isInputSignal] && ([string match SDF* $master] || [[[$term getInst] getMaster] isBlock])} {
             return 1
         }
     }
     return 0
 }
 
-# Each macro joins the nearest leaf net of its own ungated tree, so that
-# it sees the insertion delay of the lane registers beside it.
+# Each macro takes a leaf buffer of its own, driven by the net that
+# drives the nearest register leaf of its ungated tree, so that it sees
+# the insertion delay of the lane registers beside it. Hung on the leaf
+# itself, its clock pin slowed that leaf's registers by 30 ps at SS.
 set report [open $reports/5_cts_macro_clocks.txt w]
+set site_width  [[[lindex [$block getRows] 0] getSite] getWidth]
+set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach entry $macro_clocks {
     lassign $entry pin root_name
     set root [$block findNet $root_name]
@@ -106,11 +111,34 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "cts.tcl: no register leaf under $root_name"
     }
-    $pin connect $best
-    puts $report [format "%-48s %-32s %8.1f um" [[$pin getInst] getName] [$best getName] \
+    set leaf_driver ""
+    foreach term [$best getITerms] {
+        if {[$term isOutputSignal]} { set leaf_driver [$term getInst] }
+    }
+    set parent ""
+    foreach term [$leaf_driver getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { set parent [$term getNet] }
+    }
+    if {$parent eq ""} {
+        error "cts.tcl: leaf [$best getName] has no driven buffer"
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} [[$pin getInst] getName] _]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} { $term connect $parent }
+        if {[$term isOutputSignal]} { $term connect $net }
+    }
+    $pin connect $net
+    # Beside the clock pin on the row grid; the repair stage legalizes.
+    $buffer setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $site_height * $site_height}]
+    $buffer setPlacementStatus PLACED
+    puts $report [format "%-48s %-32s %-32s %8.1f um" [[$pin getInst] getName] [$buffer getName] [$parent getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 close $report
+global_connect
 
 # ----------------------------------------------------------------------
 # Trunk rule

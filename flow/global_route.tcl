@@ -37,6 +37,7 @@ global_route \
 # ----------------------------------------------------------------------
 
 set_dont_use $place_dont_use
+unset_dont_use $hold_cells
 estimate_parasitics -global_routing
 set before $reports/6_1_before_repair.rpt
 report_wns -max -digits 1 >  $before

@@ -5,10 +5,13 @@
 
 import collections
 import json
-import re
+import os
 import sys
 
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from units import unit_map  # noqa: E402
 
 database, output = sys.argv[1], sys.argv[2]
 
@@ -18,26 +21,7 @@ design.readDb(database)
 block = design.getBlock()
 scale = block.getDbUnitsPerMicron()
 
-# Units as in unit_cells.py: a register's path names its unit, and other
-# cells take the unit of the registers they drive.
-unit = {}
-queue = collections.deque()
-for inst in block.getInsts():
-    match = re.match(r"(g_lane\[\d+\]\.u_lane|u_\w+)\.", inst.getName().replace("\\", ""))
-    if match:
-        unit[inst.getName()] = match.group(1)
-        queue.append(inst)
-
-while queue:
-    inst = queue.popleft()
-    for term in inst.getITerms():
-        if not term.isInputSignal() or term.getNet() is None:
-            continue
-        for driver in term.getNet().getITerms():
-            source = driver.getInst()
-            if driver.isOutputSignal() and source.getName() not in unit:
-                unit[source.getName()] = unit[inst.getName()]
-                queue.append(source)
+unit = unit_map(block)
 
 
 def microns(box):

@@ -13,6 +13,7 @@ read_db $out_dir/5_2_scan.odb
 read_corners
 source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 

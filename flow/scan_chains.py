@@ -32,7 +32,10 @@ port_buffer = db.findMaster(port_buffer)
 # Scan flops
 # ----------------------------------------------------------------------
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+# Spare flops keep their tied inputs until an ECO uses them, so they
+# join no chain.
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")]
 if not flops:
     sys.exit("scan_chains.py: no SDFH flop in the placed design")
 

@@ -108,7 +108,9 @@ set place_dont_use {
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.62
-set thread_count     8
+# Runs repeat exactly only at one thread count: the Makefile's THREADS,
+# 8 unless set.
+set thread_count     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # ----------------------------------------------------------------------
 # Timing corners

@@ -4,10 +4,13 @@
 # ----------------------------------------------------------------------
 
 import collections
-import re
+import os
 import sys
 
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from units import unit_map  # noqa: E402
 
 database, report = sys.argv[1], sys.argv[2]
 
@@ -16,52 +19,43 @@ design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
 
-# Flat names keep the instance path of the RTL only on registers, so a
-# register's path names its unit. Every other cell is counted with the
-# unit of the registers and macros that it drives, found backwards from
-# them; cells that reach only ports stay at the top level.
-def unit_of_name(inst):
-    match = re.match(r"(g_lane\[\d+\]\.u_lane|u_\w+)\.", inst.getName().replace("\\", ""))
-    return match.group(1) if match else None
-
-unit = {}
-queue = collections.deque()
-for inst in block.getInsts():
-    name_unit = unit_of_name(inst)
-    if name_unit:
-        unit[inst.getName()] = name_unit
-        queue.append(inst)
-
-while queue:
-    inst = queue.popleft()
-    for term in inst.getITerms():
-        if not term.isInputSignal() or term.getNet() is None:
-            continue
-        for driver in term.getNet().getITerms():
-            if not driver.isOutputSignal():
-                continue
-            source = driver.getInst()
-            if source.getName() not in unit:
-                unit[source.getName()] = unit[inst.getName()]
-                queue.append(source)
+unit = unit_map(block)
 
 counts = collections.Counter()
 areas = collections.Counter()
+places = collections.defaultdict(list)
+dbu = block.getDbUnitsPerMicron()
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         continue
     if master.getType() == "CORE_WELLTAP":
         name = "(taps)"
+    elif inst.getName().startswith("spare_"):
+        name = "(spares)"
     else:
         name = unit.get(inst.getName(), "(top level)")
     counts[name] += 1
     areas[name] += master.getWidth() * master.getHeight() / 1e6
+    box = inst.getBBox()
+    places[name].append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
+
+# Centroid and the span of the middle 80% of cells on each axis
+def spread(values):
+    values = sorted(values)
+    return values[len(values) // 10], values[len(values) * 9 // 10]
+
 
 with open(report, "w") as file:
-    file.write(f"{'Unit':<24} {'Cells':>8} {'Area um2':>10}\n")
+    file.write(f"{'Unit':<24} {'Cells':>8} {'Area um2':>10} {'x um':>7} {'y um':>7} "
+               f"{'x 10-90% um':>14} {'y 10-90% um':>14}\n")
     for name in sorted(counts):
-        file.write(f"{name:<24} {counts[name]:>8} {areas[name]:>10.1f}\n")
+        xs = [x for x, _ in places[name]]
+        ys = [y for _, y in places[name]]
+        x_low, x_high = spread(xs)
+        y_low, y_high = spread(ys)
+        file.write(f"{name:<24} {counts[name]:>8} {areas[name]:>10.1f} {sum(xs) / len(xs):7.1f} "
+                   f"{sum(ys) / len(ys):7.1f} {x_low:6.1f}-{x_high:<7.1f} {y_low:6.1f}-{y_high:<7.1f}\n")
     file.write(f"{'Total':<24} {sum(counts.values()):>8} {sum(areas.values()):>10.1f}\n")
 
 print(open(report).read(), end="")
