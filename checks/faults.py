@@ -84,6 +84,16 @@ def damage(name, source, target):
                         layers = {box.getTechLayer().getName()}
                     if "M7" in layers:
                         odb.dbSBox_destroy(box)
+    elif name == "lane_misplaced":
+        sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+        from units import unit_map
+        core = block.getCoreArea()
+        for inst_name, unit in unit_map(block).items():
+            inst = block.findInst(inst_name)
+            if unit != "g_lane[0].u_lane" or inst.getMaster().isBlock() or inst.isFixed():
+                continue
+            x, y = inst.getLocation()
+            inst.setLocation(x, core.yMin() + core.yMax() - y - inst.getMaster().getHeight())
     else:
         sys.exit(f"faults.py: unknown fault {name}")
     design.writeDb(target)
@@ -120,6 +130,7 @@ FAULTS = [
     ("route_above_m7", "floorplan", "odb", "signal routing reaches level 9"),
     ("outline_square", "floorplan", "odb", "outline: die ratio"),
     ("no_hold_strips", "floorplan", "odb", "has no hold buffer strip"),
+    ("lane_misplaced", "floorplan", "odb", "units: g_lane[0].u_lane centroid"),
     ("unconstrained_output", "gate", ("flow.sdc", "source $constraints_dir/east_outputs.sdc\n", ""), "check_setup reports"),
     ("stem_matches_nothing", "gate", ("stall_broadcast.sdc", "{gap_freeze ready_freeze bcast_}", "{gap_freeze ready_freeze broadcast_}"), "no register matches the stem broadcast_"),
     ("port_matches_nothing", "gate", ("acquisition.sdc", "acq_data*", "acq_word*"), "port 'acq_word*' not found"),

@@ -3,12 +3,16 @@
 # Placed design against the floorplan and scan targets
 # ----------------------------------------------------------------------
 
+import os
 import re
 import sys
 from collections import defaultdict
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from units import unit_map  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -140,6 +144,53 @@ for lane, pair in sorted(lanes.items()):
     check(abs(gap - channel) < site, f"macros: lane {lane} channel is {gap / dbu:.3f} um, planned {channel / dbu:.3f}")
 
 # ----------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------
+
+# Bands of the floorplan between the macros: the middle band between
+# the rows, the west strip west of the fold memories and the east strip
+# east of the sum memories. Each unit's cell centroid must lie where the
+# floorplan puts it.
+south_top = max(inst.getBBox().yMax() for pair in lanes.values() for inst in pair.values()
+                if inst.getBBox().yMin() - core.yMin() < m4_pitch)
+north_bottom = min(inst.getBBox().yMin() for pair in lanes.values() for inst in pair.values()
+                   if core.yMax() - inst.getBBox().yMax() < m4_pitch)
+west_edge = min(pair["fold"].getBBox().xMin() for pair in lanes.values() if "fold" in pair)
+east_edge = max(pair["sum"].getBBox().xMax() for pair in lanes.values() if "sum" in pair)
+middle = (south_top + north_bottom) / 2
+
+unit = unit_map(block)
+sums = defaultdict(lambda: [0, 0.0, 0.0])
+for inst in block.getInsts():
+    name = unit.get(inst.getName())
+    if name is None or inst.getMaster().isBlock():
+        continue
+    box = inst.getBBox()
+    sums[name][0] += 1
+    sums[name][1] += (box.xMin() + box.xMax()) / 2
+    sums[name][2] += (box.yMin() + box.yMax()) / 2
+centroids = {name: (x / count, y / count) for name, (count, x, y) in sums.items()}
+
+in_band = lambda y: south_top <= y <= north_bottom
+in_west_half = lambda x: x < (west_edge + east_edge) / 2
+bands = {
+    "u_sequencer":   (lambda x, y: in_band(y) and x < east_edge, "in the middle band, west of the east strip"),
+    "u_acquisition": (lambda x, y: in_band(y) and in_west_half(x), "in the middle band, west half"),
+    "u_config":      (lambda x, y: in_band(y) and x < east_edge, "in the middle band, west of the east strip"),
+    "u_pass":        (lambda x, y: in_band(y), "in the middle band"),
+    "u_result":      (lambda x, y: x > east_edge, "in the east strip"),
+}
+for lane, pair in lanes.items():
+    south = pair["fold"].getBBox().yMin() - core.yMin() < m4_pitch
+    bands[f"g_lane[{lane}].u_lane"] = ((lambda x, y: y < middle) if south else (lambda x, y: y > middle),
+                                      f"in the {'south' if south else 'north'} half, with its memories")
+for name, (rule, where) in sorted(bands.items()):
+    if not check(name in centroids, f"units: no cells of {name}"):
+        continue
+    x, y = centroids[name]
+    check(rule(x, y), f"units: {name} centroid at ({x / dbu:.1f}, {y / dbu:.1f}) um, planned {where}")
+
+# ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
 
@@ -212,6 +263,7 @@ scan_enable = block.findBTerm("scan_en")
 scan_net = scan_enable.getNet() if scan_enable else None
 check(scan_net is not None, "scan: no scan_en net")
 flops = 0
+spare_flops = 0
 gates = 0
 flavors = defaultdict(int)
 for inst in block.getInsts():
@@ -224,6 +276,11 @@ for inst in block.getInsts():
     if master.startswith("ICG"):
         gates += 1
     if re.match(r"(DFF|SDF|DHL|DLL)", master):
+        # Spare flops have their scan pins tied low and join no chain.
+        if inst.getName().startswith("spare_"):
+            spare_flops += 1
+            check(master.startswith("SDF"), f"scan: spare {inst.getName()} is {master}, not a scan flop")
+            continue
         flops += 1
         if not check(master.startswith("SDF"), f"scan: {inst.getName()} is {master}, not a scan flop"):
             continue
@@ -244,6 +301,11 @@ print(f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, utilization {100 
 if len(sys.argv) > 2:
     print(f"floorplan sized for {100 * start:.2f}%")
 print(f"{len(lanes)} lanes, {flops} flops, {gates} clock gates, SLVT on {100 * slvt_share:.1f}% of cells")
+if spare_flops:
+    print(f"{spare_flops} spare flops, left out of the scan checks")
+for name in sorted(bands):
+    if name in centroids:
+        print(f"unit {name:<20} centroid ({centroids[name][0] / dbu:6.1f}, {centroids[name][1] / dbu:6.1f}) um")
 print("note: scan chains are not stitched yet and are not checked")
 for failure in failures:
     print(f"FAIL {failure}")

@@ -720,11 +720,37 @@ flush with the north and south core edges, one lane per row. Each lane
 is a facing pair: F mirrored with its pins on its east side, the
 lane's logic in an 18 um channel, and P with its pins on its west
 side. The north row is flipped vertically, so that every macro's
-address and control pins face the middle band. The middle band holds
-the sequencer, the pass-through pipeline and the broadcast and stall
-buffers. The west strip holds the acquisition port, pattern lock and
-configuration registers, and the east strip the result unit and
-output registers.
+address and control pins face the middle band. The middle band lies
+between the two rows, the west strip west of the F memories and the
+east strip east of the P memories.
+
+The standard cells are placed freely, drawn by the pins on the west
+and east edges and by the macros' pins. Each lane stays in the half of
+its macro row and spreads east of it, lane 0 into the south of the
+east strip and lane 1 into the middle band. The acquisition port and
+the sequencer settle in the west of the middle band, by the input pins
+and the F memories' address pins, and the configuration registers
+beside them. The pass-through pipeline runs across the middle band to
+its east pins, and the result unit fills the east strip by the result
+pins. The cell centroids of one placement (run place-07) are listed
+below, with the band in which the floorplan check holds each.
+
+=============  ==============  ==============================================
+Unit           Centroid (um)   Band held by the floorplan check
+=============  ==============  ==============================================
+Lane 0         84.8, 33.2      South half, with its macro row
+Lane 1         68.6, 83.8      North half, with its macro row
+Acquisition    33.7, 62.2      Middle band, west half
+Sequencer      24.7, 61.7      Middle band, west of the east strip
+Configuration  53.4, 69.0      Middle band, west of the east strip
+Pass-through   108.1, 59.7     Middle band
+Result         128.3, 77.5     East strip
+=============  ==============  ==============================================
+
+Fences for the units in their bands were tried (run place-08). At the
+same overflow of global placement the fenced placement had 14% more
+wire than the free one (141.0 against 123.4 mm), and detailed placement
+could not legalize it, so the placement stays free.
 
 Each macro has a 0.54 um halo, and a 2.16 um strip along its pin edge
 is held at 30% placement density, which leaves room for about five
@@ -777,13 +803,77 @@ first stage in a chain, so no chain ends on the first stage.
 13.5 Clock Tree
 ---------------
 
-The clock tree is built for the registers and clock gates alone. The
-macros' clock pins are taken off before the tree is built and each is
-then hung on the nearest ungated leaf net of the register tree, so that
-the macros and the lane registers see the same insertion delay. Clock
-wires are estimated with the M5 resistance, and the trunk nets above
-the leaves take a non-default rule of double spacing on M5 and M6. M5
-takes only wires of its drawn widths, so the rule keeps the width.
+The ``clk`` pin is assumed to be driven by a BUFx8_ASAP7_75t_L, a leaf
+of the top's clock tree (section 4 of the integration notes states the
+assumption). Before the tree is built, every clock gate with more than
+160 sinks is split by place. Its sinks are grouped by k-means on their
+positions, and each group gets a copy of the gate, with the same clock,
+enable and scan-enable nets, in the free site nearest the group's
+centroid. The lane transform gates (848 sinks) become six gates, the
+sequencer's transform gate (774) five, the result energy gate (599)
+four, and six more gates two each, so the block has 51 clock gates
+instead of 29. Each gated subtree is then at most two buffer levels
+deep, and the gates are clocked closer to the registers, which gives
+the enable paths into the gates that much more time.
+
+The tree is built for the registers and clock gates alone. The macros'
+clock pins are taken off before the tree is built. Each macro then gets
+a leaf buffer of its own, of the leaf drivers' size, driven by the net
+that drives the nearest ungated register leaf, so that the macros and
+the lane registers see the same insertion delay. A macro hung on a
+register leaf itself slowed that leaf by 30 ps at SS.
+
+Clock wires are estimated with the M5 resistance, and the trunk nets
+above the leaves take a non-default rule of double spacing on M5 and
+M6. M5 takes only wires of its drawn widths, so the rule keeps the
+width. Hold repair after the tree, at global route and in the ECO may
+use the kit's hold buffers HB1xp67 to HB4xp67, which the placement
+dont_use list otherwise excludes with every other ``*xp*`` cell.
+
+13.6 Spare Cells
+----------------
+
+The block carries spare gates and flops for metal-only changes after
+tape-out, about 1% of its cells. They are added after global
+placement, in empty sites, so that no placed cell moves. Each cluster
+holds 22 cells and one tie-low cell that drives every spare input. A
+unit gets one cluster for every 1,800 of its cells, at the centroids of
+a k-means split of its cell positions, which gives eight clusters in
+each lane, four in the result unit and two in the sequencer: 22
+clusters, 484 cells and 22 tie cells.
+
+The mix follows the logic that a change would patch. In the lanes this
+is the datapath of the transforms and adders (sum bits, carries and
+operand selects), and in the sequencer and result unit it is control
+(state decodes, counters and enables). The kit has no two-input
+multiplexer, so a select is an AO22 with an inverter.
+
+=========  ========  =======  ==============================================
+Cell       Datapath  Control  Use
+=========  ========  =======  ==============================================
+XOR2x1     2         0        Sum bit, compare
+XNOR2x1    2         1        Sum bit, equality
+MAJx2      1         0        Carry
+NAND2x1    3         4        Decode, general logic
+NOR2x1     3         2        Decode, general logic
+INVx1      2         3        Polarity, select
+AOI21x1    1         1        Carry, enable term
+OAI21x1    1         1        Carry, clear term
+AO22x1     1         2        Two-input select
+AOI22x1    0         1        Inverted select
+OAI22x1    1         1        Inverted select
+BUFx2      2         2        Repeater, hold delay
+SDFHx1     3         4        Pipeline stage, state bit
+=========  ========  =======  ==============================================
+
+The spare gates and tie cells carry dont_touch, so that no repair
+resizes or removes them. The spare flops are left free, because the
+tree builder stops on a dont_touch flop on a clock net. Their clock
+pins are on the root clock net, so that the tree takes them as sinks
+and timing sees them clocked, and their data, scan-in and scan-enable
+pins are tied low. They join no scan chain. The list of spares with
+their positions is written by the flow to the spare report of the
+placement stage.
 
 14 Sizes and Margins
 ====================
