@@ -55,6 +55,17 @@ flatten
 # would widen each array into one word named after element 0.
 memory -nowiden
 
+# The first-stage position stops at 511, so first_position[9] is only
+# ever cleared, and before its first clear the RTL holds it unknown. The
+# bit is tied low, since the RTL comparison leaves a flop without reset
+# that never changes to random runs (run synth-03). The first opt_dff
+# takes out its enable and clear, and the second finds it constant from
+# the init value.
+setattr -set init 10'b0 transform_sequencer*/w:first_position
+opt_dff transform_sequencer*/w:first_position %ci1
+opt_dff -sat transform_sequencer*/w:first_position %ci1
+setattr -unset init transform_sequencer*/w:first_position
+
 # The wires that registers drive are marked, because a net with aliases
 # otherwise keeps its alphabetically first name (fold_slot for fold_stage[2]).
 setattr -set register_name 1 {t:$*dff*} {%co:+[Q]} w:* %i
