@@ -50,7 +50,7 @@ Scan               2                                                      1,550 
 Repair             90        0.0          0.0          48,107    61.7%    2,928 hold buffers
 Global route       113       0.0          0.0          48,261    61.7%    no overflow, 144 hold buffers
 Detailed route     990                                                    0 markers
-ECO                822       +14.1        +8.0         48,537    61.9%    12 hold buffers, 0 markers
+ECO                822       +14.1        +8.0         48,537    61.9%    +276 cells, 0 markers
 Fill and GDS       13
 =================  ========  ===========  ===========  ========  =======  ===========
 
@@ -72,6 +72,11 @@ The ECO now also clears the wires of cells within four sites of any
 new, resized or moved cell (3,433 nets in all), and retries with a
 wider neighbourhood if the router stops again. The second attempt
 routed clean in 822 s.
+
+Correction: this record first gave 12 hold buffers for the ECO, read
+from one line of its log. The ECO added 276 cells (48,537 against
+48,261 after global route); its setup and hold repairs were not
+counted apart.
 
 Sign-off
 --------
