@@ -337,7 +337,19 @@ foreach halo {16 64 256} {
     incr rerouted $cleared
 }
 
+# The router stops at its iteration limit with markers left, which a
+# later call clears from the routed state. In route-04 the ECO rerouted
+# 3,900 nets and left 98 markers, and one more call left none (334 s).
+# The stage fails on any marker that remains.
 set markers [drc_markers $drc_report]
+for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
+    puts "eco.tcl: $markers DRC markers, routing again"
+    detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+    set markers [drc_markers $drc_report]
+}
+if {$markers > 0} {
+    error "eco.tcl: $markers DRC markers remain after routing"
+}
 set summary [open $reports/6_3_eco_drc_count.txt w]
 puts $summary "ECO nets routed again: $rerouted"
 puts $summary "Detailed route DRC markers: $markers"
