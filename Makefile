@@ -244,6 +244,11 @@ signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(F
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks handoff
 
+# The release: the same run with the release bars, recorded
+.PHONY: release
+release: SIGNOFF_ARGS = --release --record
+release: signoff
+
 .PHONY: own-checks own-faults handoff
 
 own-checks: check-floorplan check-reset-x check-scan check-clocks report-stall

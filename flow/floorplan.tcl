@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # floorplan.tcl
-# Outline and core sized from the synthesized area
+# Frozen outline and core, with the synthesized area
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -42,11 +42,14 @@ foreach inst [$block getInsts] {
 # Core and die
 # ----------------------------------------------------------------------
 
-# The core keeps the outline ratio, and so does the die because the
-# side margins are the top and bottom ones times the same ratio.
+# The core is the frozen one, and the die keeps its ratio because the
+# side margins are the top and bottom ones times the same ratio. The
+# size that this netlist alone would give is reported beside it.
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+set sized_height [expr {round(sqrt($core_target / $aspect_ratio) / $row_height) * $row_height}]
+set sized_width  [expr {round($sized_height * $aspect_ratio / $site_width) * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {$core_sites * $site_width}]
 set margin_y    $core_margin
 set margin_x    [expr {$core_margin * $aspect_ratio}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
@@ -62,7 +65,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set report [open $out_dir/reports/floorplan.txt w]
 puts $report [format "%-24s %10.1f um2" "Cell area, scan flops" $cell_area]
 puts $report [format "%-24s %10.1f um2" "Macro area" $macro_area]
-puts $report [format "%-24s %10.3f x %.3f um" "Core" $core_width $core_height]
+puts $report [format "%-24s %10.3f x %.3f um" "Core, frozen" $core_width $core_height]
+puts $report [format "%-24s %10.3f x %.3f um" "Core sized for netlist" $sized_width $sized_height]
 puts $report [format "%-24s %10.3f x %.3f um" "Die" $die_width $die_height]
 puts $report [format "%-24s %10.2f %%" "Utilization" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $report

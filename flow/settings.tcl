@@ -74,6 +74,12 @@ set unit_wrappers  {clock_gate sram_256x64 prefix_adder}
 
 set core_utilization 0.54
 set aspect_ratio     1.25
+
+# The outline is frozen with the RTL: 430 rows of 2,688 sites, sized
+# for 54% at the first synthesis. A later netlist keeps it, so that a
+# synthesis change can't move the die.
+set core_rows        430
+set core_sites       2688
 set core_margin      2.16
 set lane_channel     18.0
 set macro_halo       0.54
