@@ -787,7 +787,7 @@ need. The macros' M4 supply pins are strapped from M5.
 13.4 Scan Chains
 ----------------
 
-The 6,789 scan flops form eight chains, from ``scan_in[i]`` to
+The 6,788 scan flops form eight chains, from ``scan_in[i]`` to
 ``scan_out[i]`` on the west edge. They are stitched after the clock
 tree is built. The flops are split into eight horizontal bands of equal
 count, one for each chain, and each band is split into four stripes
@@ -795,7 +795,7 @@ that the chain runs through east and west in turn, so that it starts
 and ends near the west edge. Each step of a chain takes the nearest of
 the next 48 flops in that order, where a flop on another clock leaf
 counts as 10 um further away, so that most links join flops of one
-leaf and need no hold buffer. The chains hold 848 to 850 flops. The
+leaf and need no hold buffer. The chains hold 848 or 849 flops. The
 SDFH flop has only an inverted output, so the data inverts at every
 flop of a chain. The reset synchronizer's second stage follows its
 first stage in a chain, so no chain ends on the first stage.

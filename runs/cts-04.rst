@@ -1,7 +1,7 @@
 Run cts-04: clock gates split by place, macro leaf buffers, hold cells
 =====================================================================
 
-Run route-02's tree had an insertion delay of 329.7 ps at SS and a skew
+Run route-02's tree had a mean insertion delay of 329.7 ps at SS and a skew
 of 59.6 ps, and the tree, global route and ECO added about 3,100 hold
 buffers. Three causes were found on the tree-stage database.
 

@@ -25,3 +25,16 @@ eco-02,2,eco,14.1,0.0,8.0,0,0,10425,48537,61.9,822,route-02.rst
 signoff-02,2,signoff,18.0,0.0,2.4,0,0,10425,48537,61.9,1028,route-02.rst
 signoff-03,2,signoff,18.0,0.0,2.4,0,0,10425,48537,62.3,1020,signoff-03.rst
 checks-03,2,checks,,,,,,,,,600,checks-03.rst
+place-07,2,place,-29.1,-1039.0,-25.7,,,,44364,,732,route-03.rst
+cts-04a,2,cts,0.7,0.0,-0.3,,,,,,,cts-04.rst
+cts-04b,2,cts,-2.7,-8.9,-2.5,,,,,,,cts-04.rst
+cts-04c,2,cts,-2.7,-8.1,-2.4,,,,,,,cts-04.rst
+cts-04d,2,cts,-2.7,-8.1,-2.4,,,,,,,cts-04.rst
+place-08,2,place,,,,,,,,,,place-08.rst
+route-03g,2,global route,0.0,0.0,-1.9,0,,,,,108,route-03.rst
+route-03,2,route,,,,0,0,,,,887,route-03.rst
+eco-03,2,eco,,,,0,0,,,,583,eco-03.rst
+signoff-04,2,signoff,6.8,0.0,4.7,0,0,,46823,62.1,1006,route-03.rst
+synth-03,2,synth,,,,,,,43968,,72,synth-03.rst
+route-04,2,route,,,,0,98,,,,4712,route-04.rst
+signoff-05,2,signoff,10.8,0.0,3.3,0,0,,,,750,route-04.rst
