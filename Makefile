@@ -244,10 +244,12 @@ signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(F
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 	$(MAKE) own-checks handoff
 
-# The release: the same run with the release bars, recorded
+# The release compares its figures with the record, so it follows a
+# recorded sign-off run of the same build.
 .PHONY: release
-release: SIGNOFF_ARGS = --release --record
+release: SIGNOFF_ARGS = --record
 release: signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
 
 .PHONY: own-checks own-faults handoff
 
