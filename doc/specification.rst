@@ -812,9 +812,10 @@ enable and scan-enable nets, in the free site nearest the group's
 centroid. The lane transform gates (848 sinks) become six gates, the
 sequencer's transform gate (774) five, the result energy gate (599)
 four, and six more gates two each, so the block has 51 clock gates
-instead of 29. Each gated subtree is then at most two buffer levels
-deep, and the gates are clocked closer to the registers, which gives
-the enable paths into the gates that much more time.
+instead of 29. Of the gated subtrees, 46 are then two buffer levels
+deep and 5 three (run route-05), and the gates are clocked closer to
+the registers, which gives the enable paths into the gates that much
+more time.
 
 The tree is built for the registers and clock gates alone. The macros'
 clock pins are taken off before the tree is built. Each macro then gets
@@ -899,11 +900,12 @@ The main ranges follow from 10-bit samples and N up to 256.
   150.552 x 120.420 um, a ratio of 1.2502 (run place-04).
 - Macro rows: 2 x 42 um of the 116.1 um core height, which leaves a
   middle band of about 32 um.
-- Cells: 43,859 at synthesis, 44,364 placed (plus 2,732 taps) and
-  48,537 after the clock tree, hold repair and the ECO, against the
-  planned 48,000 (run route-02). The block holds 6,789 flops, all with
-  scan twins, and 29 clock gates (12 a lane, 2 in the sequencer, 3 in
-  the result unit).
+- Cells: 43,968 at synthesis and 46,911 after the clock tree, hold
+  repair, the spare cells and the ECO (plus 2,732 taps), against the
+  planned 48,000 (run route-05). The block holds 6,788 flops, all with
+  scan twins, 72 spare flops, and 29 clock gates in the RTL (12 a lane,
+  2 in the sequencer, 3 in the result unit), split into 51 in the
+  layout.
 
 15 RTL Freeze
 =============

@@ -38,3 +38,7 @@ signoff-04,2,signoff,6.8,0.0,4.7,0,0,,46823,62.1,1006,route-03.rst
 synth-03,2,synth,,,,,,,43968,,72,synth-03.rst
 route-04,2,route,,,,0,98,,,,4712,route-04.rst
 signoff-05,2,signoff,10.8,0.0,3.3,0,0,,,,750,route-04.rst
+route-05g,2,global route,0.0,0.0,0.0,0,,,,,107,route-05.rst
+route-05,2,route,,,,0,0,10393,46911,62.1,2674,route-05.rst
+signoff-06,2,signoff,6.8,0.0,3.3,0,0,10393,46911,62.1,792,route-05.rst
+signoff-07,2,release,6.8,0.0,3.3,0,0,10393,46911,62.1,892,route-05.rst

@@ -1,0 +1,995 @@
+.. ----------------------------------------------------------------------
+.. integration.rst
+.. Integration notes for the Cumbia-PRE hard macro
+.. ----------------------------------------------------------------------
+
+==============================
+Cumbia-PRE Integration Notes
+==============================
+
+1 Block and Instances
+=====================
+
+Cumbia-PRE is delivered to the acquisition ASIC as a hard macro,
+``cumbia_pre``, with one instance for each input channel, four in all.
+Each instance takes its channel's acquisition stream from the capture
+deinterleaver on its west edge and drives the trace memory and the host
+packetizer on its east edge. An instance is placed in R0 or MX, which
+keeps the acquisition edge on the west. MX reverses the order of the
+pins along both edges.
+
+This document describes release 1.0 of the block. Its figures come
+from run route-05 and from the whole sign-off of that run, signoff-06,
+and each names the run that produced it. Route-05 is the flow run from
+RTL to GDS whose final database is handed off. It was built by
+``make release`` at 8 threads, from a fresh checkout of the repository
+and an empty build folder. Its figures come from the flow's own reports
+and from the project's own checks and view build on that database. Run
+signoff-06 is the recorded whole sign-off of the same database by the
+sign-off command. It passed all 28 checks that apply to the block, with
+the verdict PASS, and the release run against its record, signoff-07,
+passed as well. The few figures that were not measured again on
+route-05 are those of route-03, an earlier flow run, and name that run.
+
+1.1 Size
+--------
+
+The sizes of one instance are listed below.
+
+=================  ===============================================  ===============
+Quantity           Value                                            Run
+=================  ===============================================  ===============
+Die outline        150.552 x 120.420 um, 18,129.5 um\ :sup:`2`      route-05
+Outline ratio      1.2502 : 1, west-east to north-south             route-05
+Core               145.152 x 116.100 um                             route-05
+Standard cells     46,911, plus 2,732 tap cells                     signoff-06
+Cell area          7,583.6 um\ :sup:`2`                             signoff-06
+Flops              6,860 ``SDFH``: 6,788 in the scan chains and     route-05
+                   72 spare flops
+Clock gates        51 ``ICGx2_ASAP7_75t_L``                         route-05
+Macros             4 ``fakeram_256x64``, 2,809.0 um\ :sup:`2`       route-05
+Utilization        54.2% at sizing, 62.1% routed                    route-05, signoff-06
+=================  ===============================================  ===============
+
+The four instances take 72,518 um\ :sup:`2` of the chip. The macros sit
+in two rows against the south and north core edges, lane 0 in the south
+row (y = 2.160 to 44.160 um) and lane 1 in the north row (y = 76.248 to
+118.248 um). In each row the fold memory spans x = 49.518 to 66.238 um
+and the partial-sum memory x = 84.220 to 100.940 um (route-05).
+
+1.2 Lanes and Phases
+--------------------
+
+The block is built with ``LANES`` = 2, and ``STATUS`` [6:4] reads 2.
+Lane j processes phase (first phase + j) mod 4, where the first phase
+is ``RECORD`` [9:8] as copied at the accepted record start. Two records
+with first phases 0 and 2 therefore cover the four phases of a UI,
+which halves the record rate of each phase. Every tap and cursor beat
+carries the first phase of its record in bits 91:90. The cursor and the
+three energies of a record cover only that record's two phases. The
+host finds the main cursor across all four phases from two records.
+
+The result bits below are constant zero at ``LANES`` = 2. Each is
+driven by a tie cell of its own (route-05).
+
+======================  ==================================================
+Bits                    Reason
+======================  ==================================================
+``res_data`` 79:48      Taps of lanes 2 and 3, which read zero in tap beats
+``res_data`` 89         Unused in every beat kind
+======================  ==================================================
+
+Bits 47:40 also hold lane 2 taps, but they carry the energies in other
+beats and are not constant. The top may leave the 33 constant outputs
+unconnected.
+
+2 Pins and Layers
+=================
+
+2.1 Pin Map
+-----------
+
+Every signal pin lies on the west or east edge, and none on the north
+or south edge. Within each group the pins run south to north in bus
+order, from bit 0, and alternate between M4 and M6. Pins of one layer
+therefore stand at twice the pitch. The positions below are pin centres
+from the south-west corner of the block in R0, read from the abstract
+of route-05. West pins span x = 0 to 0.084 um and east pins x = 150.468
+to 150.552 um. Each pin is 0.084 um deep, 0.024 um wide on M4 and
+0.032 um wide on M6. The pitch is the mean step, because each pin is
+snapped to a routing track.
+
+====================  ====  ===================  ==========  ==========  ==========
+Group                 Edge  Layer                First y     Last y      Pitch
+====================  ====  ===================  ==========  ==========  ==========
+``scan_in[7:0]``      west  M4 even, M6 odd      3.276 um    18.960 um   2.241 um
+``scan_out[7:0]``     west  M4 even, M6 odd      21.180 um   36.880 um   2.243 um
+``scan_en``           west  M4                   39.084 um
+``rst_n``             west  M6                   41.360 um
+``clk``               west  M4                   43.596 um
+``acq_valid``         west  M4                   45.036 um
+``acq_data[43:0]``    west  M6 even, M4 odd      45.712 um   75.372 um   0.690 um
+``pt_valid``          east  M4                   45.036 um
+``pt_data[43:0]``     east  M6 even, M4 odd      45.712 um   75.372 um   0.690 um
+``res_ready``         east  M4                   75.948 um
+``res_valid``         east  M6                   76.368 um
+``res_data[95:0]``    east  M4 even, M6 odd      76.812 um   118.032 um  0.434 um
+====================  ====  ===================  ==========  ==========  ==========
+
+The acquisition pins span the middle band between the macro rows, and
+the scan, reset and clock pins lie below it, beside the south macro
+row. The pass-through pins face the acquisition pins at the same
+heights, and the result pins lie above them, beside the north macro
+row.
+
+2.2 Layers
+----------
+
+Signals and the clock use M1 to M7, and M8 and M9 carry only the power
+mesh. The routed wire of each layer is listed below (signoff-06), with
+the share of the clock nets read from the final database of route-05.
+
+=====  ================================================  ==========  ==========
+Layer  Use in the block                                  Wire        Clock
+=====  ================================================  ==========  ==========
+M1     Cell pins, follow-pin rails                       0.66 mm     0.02 mm
+M2     Signals, clock, follow-pin rails                  55.16 mm    3.76 mm
+M3     Signals, clock                                    102.83 mm   4.86 mm
+M4     Signals, clock, pins, macro supply pins           56.58 mm    2.90 mm
+M5     Signals, clock trunk, straps                      9.24 mm     2.23 mm
+M6     Signals, clock trunk, pins, straps                25.14 mm    0.39 mm
+M7     Signals, vertical straps                          0.04 mm     0.0006 mm
+M8     Power mesh                                        0           0
+M9     Power mesh and block supply pins                  0           0
+=====  ================================================  ==========  ==========
+
+The abstract LEF obstructs every layer from M1 to M9 over the whole
+width of the block, from y = 1.453 to 118.625 um. Whole layers are
+obstructed because, with shape obstructions, a top router found no
+access point on ``clk`` behind the M4 and M5 clock trunk. The top can
+therefore route nothing over the block, on any layer, and nets that
+cross the footprint of an instance must go around it. Only strips of
+1.453 um along the south edge and 1.795 um along the north edge are
+free.
+
+3 Power
+=======
+
+3.1 Supply Pins
+---------------
+
+``VDD`` and ``VSS`` are pins on M9, as north-south straps 1.6 um wide
+from y = 2.151 to 118.269 um. The strap positions are listed below as
+left edges from the south-west corner in R0 (route-05).
+
+=======  ======  ============  ===========  ==========
+Net      Straps  First x       Last x       Pitch
+=======  ======  ============  ===========  ==========
+``VSS``  12      5.1 um        145.9 um     12.8 um
+``VDD``  11      8.3 um        136.3 um     12.8 um
+=======  ======  ============  ===========  ==========
+
+Under them, M8 straps of the same width and pitch run east-west, and
+vertical M7 straps join that mesh to the core grid (specification,
+section 13.3). The top must connect its grid to every strap of both
+nets, either from above through V9 or with M9 straps of its own that
+continue the block's straps at the same x. The sign-off held every
+strap at the supply along its whole length, and a feed at the strap
+ends alone will give more drop than section 3.3 states.
+
+Note that the abstract obstructs M8 and M9 over the whole block, the
+supply pins included. Access to the M9 pins by a top router was
+therefore not checked, and the top's grid connection to them must be
+checked at the top.
+
+3.2 Power
+---------
+
+One instance draws 48.6 mW on the testbench's sustained workload in
+``func``, at TT with the clock at 888 ps and 100% of the pins annotated
+(signoff-06). The share of each group is listed below.
+
+=============  ========  ===========================
+Group          Power     Run
+=============  ========  ===========================
+Clock network  7.7 mW    signoff-06
+Sequential     9.2 mW    signoff-06
+Combinational  3.0 mW    signoff-06
+Macros         28.7 mW   signoff-06, estimate
+Total          48.6 mW   signoff-06, estimate
+=============  ========  ===========================
+
+Of the total, 27.1 mW is internal, 4.8 mW switching and 0.6 mW leakage
+power. The macro power comes from the macro's typical Liberty view and
+the stated 4 mW per macro, which makes it and the total estimates. The
+activity comes from a simulation without cell delays and leaves out
+glitch power. Four instances draw about 194 mW on this workload.
+
+3.3 Static IR Drop
+------------------
+
+The static drop of the block, with every M9 strap held at the supply,
+is 5.95 mV (0.85%) on ``VDD`` and 6.17 mV (0.88%) on ``VSS``, at 0.70 V
+and 48.6 mW (signoff-06, estimate, because it rests on the macro
+power). The worst points lie at hold buffers beside the pin edge of
+lane 0's partial-sum memory, at (83.2, 33.8) um on ``VDD`` and at
+(83.3, 23.8) um on ``VSS``.
+
+The limit of 3% per rail covers the block and the levels above it
+together, because their drops add. The share left to the top, for its
+grid, bumps and package down to the block's M9 pins, is listed below.
+
+=======  ============  ===============  ===============  ===========================
+Rail     Limit         Block            Left to top      Run
+=======  ============  ===============  ===============  ===========================
+``VDD``  3%, 21.0 mV   0.85%, 5.95 mV   2.15%, 15.0 mV   signoff-06, estimate
+``VSS``  3%, 21.0 mV   0.88%, 6.17 mV   2.12%, 14.8 mV   signoff-06, estimate
+=======  ============  ===============  ===============  ===========================
+
+M9 is thin in this kit, and the sign-off closing notes for ASAP7 report
+1.3% to 2.7% of drop from the bump arrangement alone. The top's feed to
+the four instances must therefore be dense to stay within its 2.12% on ``VSS``.
+
+4 Clock
+=======
+
+4.1 Clock Pin
+-------------
+
+``clk`` is on M4 on the west edge, at y = 43.596 um. It drives two
+``BUFx24_ASAP7_75t_L`` cells, the root of the tree that feeds the clock
+gates and the first of two delay buffers ahead of the tree of the
+ungated registers. The pin with its net loads the driver with 18.0 fF
+at SS, 18.4 fF at TT and 19.0 fF at FF, of which 13.5 fF is wire, and
+the timing views give the same figures as the pin's capacitance
+(route-05).
+
+The block was timed with ``clk`` driven by ``BUFx8_ASAP7_75t_L``, which
+stands for a leaf of the top's clock tree, and the top must drive
+``clk`` at least as hard. With the load above, that driver gives a
+rising transition of 37.9 ps at SS, 25.2 ps at TT and 17.3 ps at FF at
+the pin, and a rising delay of 15.6 ps, 11.7 ps and 10.2 ps to the
+nearer buffer, with the late derate. These driver figures were
+measured on route-03, whose load was about 1 fF lighter, and not again
+on route-05. The arrivals in section 4.2 include this driver.
+
+4.2 Insertion Delay and Skew
+----------------------------
+
+The clock arrivals at the 6,860 flops, the 6,788 chained flops and the
+72 spare flops, are listed below (signoff-06). Arrivals count from
+the ideal edge at the driver's input and are taken midway between the
+early and late arrival, with 5% OCV. The spread is the largest
+difference between two flops. The early-to-late range gives the
+earliest early and the latest late arrival (route-05, own clock check).
+The port offset is the largest distance of one of the 217 port
+registers from the mean, against a limit of 44.4 ps.
+
+======  ========  ==================  ========  ==================  ===============
+Corner  Mean      Range               Spread    Early to late       Port offset
+======  ========  ==================  ========  ==================  ===============
+SS      248.4 ps  222.1 to 265.0 ps   42.9 ps   205.0 to 285.8 ps   11.5 ps
+TT      192.0 ps  172.2 to 205.6 ps   33.4 ps   159.2 to 221.4 ps   10.1 ps
+FF      160.0 ps  143.9 to 172.0 ps   28.2 ps   133.3 to 185.0 ps   9.6 ps
+======  ========  ==================  ========  ==================  ===============
+
+The port budgets of section 6 count from the mean arrival, so the top
+balances its tree to that point. The neighbours' registers must see the
+edge when the block's registers do on average, which puts the block's
+``clk`` pin one mean insertion delay ahead of them. The timing views
+give the tree from the pin itself, without the driver and without
+derates, as the rising clock-tree path listed below (route-05).
+
+======  ================  ================
+Corner  Shortest path     Longest path
+======  ================  ================
+SS      201.8 ps          257.5 ps
+TT      159.6 ps          202.4 ps
+FF      134.9 ps          170.5 ps
+======  ================  ================
+
+Each macro has a clock leaf buffer of its own, driven from the net of
+the nearest ungated register leaf. The four macros are clocked 11.9 to
+15.5 ps after the flop mean at SS (route-05, own clock check, an
+estimate, because the macro's clock pin comes from its typical view).
+The slowest clock transition at a flop is 33.4 ps at TT, against a
+limit of 60 ps (signoff-06).
+
+4.3 Clock Gates
+---------------
+
+The RTL has 29 clock gates, 12 in each lane, 2 in the sequencer and 3
+in the result unit. Before the tree is built, the 9 gates with more
+than 160 sinks are split by place into copies with the same enable, so
+that the layout holds 51 ``ICGx2_ASAP7_75t_L`` cells: 19 in each lane,
+6 in the sequencer and 7 in the result unit (route-05). Their clock
+pins are reached 74.6 to 115.5 ps before the flop mean at SS (route-05,
+own clock check). The port registers are on ungated branches. Every
+gate takes its test enable from ``scan_en`` and passes the clock while
+``scan_en`` is high, and reset forces every enable on. The top needs no
+clock gate for the block, and the clock must run during reset.
+
+5 Reset
+=======
+
+5.1 Synchronizer
+----------------
+
+``rst_n`` is active low and asynchronous to ``clk``, and it enters
+only the two-stage reset synchronizer. The synchronizer's flops are
+scan flops, which have no asynchronous reset, so the assertion of
+``rst_n`` passes the two stages exactly as its release does. Neither
+edge reaches a register asynchronously. The synchronized reset reaches
+each unit through one more register stage, and every control register
+has a synchronous reset. ``rst_n`` must be low for at least two
+cycles, with the clock running.
+
+Let edge F be the first rising edge of ``clk`` that samples ``rst_n``
+low, and edge E the first that samples it high. The block is in reset
+from edge F + 3 and accepts words again from edge E + 3 (specification,
+section 10.3). Words sampled before edge F + 3 are still processed, and
+any that have not left by then are lost, as are every record and
+read-back in progress.
+
+The path from ``rst_n`` to the first stage is bounded to one period
+and has no hold check. It met that bound with 573.8 ps to spare at SS
+(signoff-06). Because each instance synchronizes its own reset,
+the four instances can leave reset in different cycles.
+
+5.2 Ports in Reset
+------------------
+
+The behaviour of each port in reset and after it is listed below, as
+the RTL implements it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - In reset
+     - After reset
+   * - ``acq_valid``, ``acq_data``
+     - Words and configuration packets sampled at edge F + 3 and later
+       are dropped.
+     - Words sampled at edge E + 3 and later are accepted.
+   * - ``res_ready``
+     - Ignored. The ready freeze is held at not frozen.
+     - No effect while ``res_valid`` is low.
+   * - ``pt_valid``
+     - Low from the cycle after edge F + 3.
+     - Low until the first word sampled at edge E + 3 or later leaves,
+       five cycles after it. The earliest is the cycle after edge
+       E + 7.
+   * - ``pt_data``
+     - Undefined, because the data stages have no reset.
+     - Undefined while ``pt_valid`` is low.
+   * - ``res_valid``
+     - Low from the cycle after edge F + 3.
+     - Low until the first read-back or record beat.
+   * - ``res_data``
+     - Undefined.
+     - Undefined while ``res_valid`` is low.
+   * - ``scan_out``
+     - Follows the last flop of its chain (section 7).
+     - Follows the last flop of its chain. It is unknown after power-up
+       and carries nothing outside shift.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+6 Timing
+========
+
+6.1 Modes and Corners
+---------------------
+
+The sign-off times the block in two modes with extracted parasitics
+at SS, TT and FF (signoff-06). Both modes use a setup uncertainty of
+27 ps, a hold uncertainty of 8 ps and OCV derates of 5% on cells and
+nets. The macro takes 10%, because it has a typical view only. The
+modes are listed below.
+
+======  =========  ============  ================================================
+Mode    Period     ``scan_en``   Use
+======  =========  ============  ================================================
+func    888.8 ps   0             Functional operation and scan capture
+shift   10 ns      1             Scan shift at 100 MHz
+======  =========  ============  ================================================
+
+The worst internal slacks of the block in ``func`` are +6.8 ps of
+setup at SS, from ``u_result.residual_state[1]_reg`` to
+``u_result.fold_sum[42]_reg``, and +17.2 ps, +9.2 ps and +3.3 ps of
+hold at SS, TT and FF (signoff-06). The hold slack at FF is that of a
+macro write-data pin, so it is an estimate (section 9).
+
+6.2 Boundary Conditions and Port Budgets
+----------------------------------------
+
+The block was timed against the neighbours below, and these are the
+only assumptions that it makes of them. The driver of ``clk`` is given
+in section 4.1. Every budget counts from the mean clock arrival at the
+block's flops (section 4.2). An input budget is the latest (max) and
+earliest (min) arrival of the data after the clock, and an output
+budget is the time that the receiver needs before the next edge (max)
+and after the edge (min).
+
+==================================  ==========================================================
+Condition                           Value
+==================================  ==========================================================
+Driver of every input but ``clk``   ``BUFx2_ASAP7_75t_L``
+Load on every output                4 fF
+Input pin loads on that driver      0.73 to 1.40 fF, ``scan_en`` 1.37 fF, at SS (route-05)
+Hold given by the neighbours        Data held to the block at least 6 ps past the mean clock
+                                    arrival (section 6.3). The sign-off assumed 0 ps (minimum
+                                    input delay).
+Hold needed by the neighbours       Outputs may change from the mean clock arrival on (0 ps
+                                    minimum output delay)
+==================================  ==========================================================
+
+The budgets of each mode and the worst slacks measured against them in
+``func`` are listed below (signoff-06). Setup is given at SS,
+where it is least, and hold at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 16 14 11 9 9 9
+
+   * - Ports
+     - Direction
+     - func, min / max
+     - shift, min / max
+     - Setup, SS
+     - Hold, SS
+     - Hold, TT
+     - Hold, FF
+   * - ``acq_valid``, ``acq_data``
+     - input
+     - 0 / 355 ps
+     - 0 / 355 ps
+     - 294.3 ps
+     - 33.9 ps
+     - 19.3 ps
+     - 8.6 ps
+   * - ``res_ready``
+     - input
+     - 0 / 485 ps
+     - 0 / 485 ps
+     - 60.0 ps
+     - 27.7 ps
+     - 13.4 ps
+     - 9.0 ps
+   * - ``pt_valid``, ``pt_data``
+     - output
+     - 0 / 445 ps
+     - 0 / 445 ps
+     - 259.0 ps
+     - 78.6 ps
+     - 52.5 ps
+     - 35.6 ps
+   * - ``res_valid``, ``res_data``
+     - output
+     - 0 / 400 ps
+     - 0 / 400 ps
+     - 308.7 ps
+     - 73.6 ps
+     - 50.2 ps
+     - 35.1 ps
+   * - ``scan_in``
+     - input
+     - 0 / 266.6 ps
+     - 0 / 3 ns
+     - 403.7 ps
+     - 39.2 ps
+     - 20.6 ps
+     - 10.4 ps
+   * - ``scan_out``
+     - output
+     - 0 / 266.6 ps
+     - 0 / 3 ns
+     - 438.6 ps
+     - 83.3 ps
+     - 57.8 ps
+     - 41.3 ps
+   * - ``rst_n``
+     - input
+     - 888.8 ps, no hold
+     - 10 ns, no hold
+     - 573.8 ps
+     -
+     -
+     -
+
+The scan ports take 30% of the period in each mode, which keeps them
+timed in ``func``. In ``shift`` the scan ports have 6,781.5 ps of setup
+slack at ``scan_in`` and 6,816.4 ps at ``scan_out`` at SS, and every
+hold slack equals that of ``func`` (signoff-06). ``scan_en`` has
+the scan budget in the SDC, but it is held constant by case analysis in
+both modes. Its change between shift and capture is therefore not timed
+in the block, and the top must time it.
+
+6.3 Margins at the Top
+----------------------
+
+The sign-off closing notes for ASAP7 report that flat timing at a top
+level read hold inside a block 4 to 6 ps worse than timing the block
+alone. The block's worst internal hold slack is 3.3 ps at FF
+(section 6.1), and the acquisition inputs have 8.6 ps at FF, so that
+margin is not fully covered inside the block. The top must therefore
+keep the following margins:
+
+- Hold across the boundary and inside the block is timed flat, with
+  the block's netlist and SPEF, at least once at FF and SS.
+- The neighbours hold their data to the block for the 6 ps of
+  section 6.2, instead of the 0 ps of the budgets.
+- The packetizer's path across the channel meets the 485 ps budget of
+  ``res_ready`` in full, because the block has only 60.0 ps of setup
+  slack at SS on that port.
+- Where the top times the block with the Liberty views, it reads each
+  corner's late view with ``read_liberty -max`` and its early view with
+  ``read_liberty -min``. The early views carry the early clock-to-output
+  of every output, and the views check found the views within 0.4 ps of
+  flat timing on setup and hold at every port (section 9). No extra
+  hold margin is needed for the views' arcs.
+- The top applies its own OCV derates to the block's arcs, because the
+  views carry none.
+
+6.4 Path Group stall_broadcast
+------------------------------
+
+The stall and broadcast registers (``gap_freeze``, ``ready_freeze`` and
+the ``bcast_`` registers) start a path group of their own,
+``stall_broadcast``, which fans out to every lane and macro. Its worst
+slacks are listed below (route-05, own path group report on the final
+database and its SPEF).
+
+======  =========  =========  =========
+Corner  Setup      Hold       Endpoints
+======  =========  =========  =========
+SS      +23.3 ps   +18.5 ps   1,577
+FF      +404.1 ps  +5.3 ps    1,577
+======  =========  =========  =========
+
+No port is in this group, and it asks nothing of the top. Its
+constraint file finds the registers by name and stops with an error
+when none matches. It is therefore read only with the block's netlist,
+never against the Liberty views.
+
+6.5 Clock Latency in the Hand-Off Constraints
+---------------------------------------------
+
+The sign-off SDCs count the port budgets from the clock arrival at one
+reference register, whose arrival midway between early and late is
+nearest the mean of all flops. The sign-off command's SDC procedures
+find that register on the block's netlist and parasitics, so those SDCs
+cannot be read at the top without them. The hand-off SDCs,
+``cumbia_pre_<mode>_<corner>.sdc`` for each mode and corner, are the
+sign-off SDCs as they ran, with the reference register's early and late
+arrival at that corner, derated, written into every port delay as a
+number. The references are listed below (route-05).
+
+======  ======  ==================================================  ==========  ==========
+Mode    Corner  Reference register                                  Early       Late
+======  ======  ==================================================  ==========  ==========
+func    SS      ``u_config.queue_entry[81]_reg``                    231.184 ps  265.678 ps
+func    TT      ``g_lane[1].u_lane.value_history[2][22]_reg``       177.878 ps  206.141 ps
+func    FF      ``g_lane[1].u_lane.b_word[22]_reg``                 148.484 ps  171.515 ps
+shift   SS      ``u_sequencer.transform_cycles[4]_reg``             228.302 ps  262.567 ps
+shift   TT      ``u_config.longest_transform[14]_reg``              175.681 ps  201.677 ps
+shift   FF      ``u_pass.stage_data[145]_reg``                      145.658 ps  167.005 ps
+======  ======  ==================================================  ==========  ==========
+
+At SS in ``func``, for example, the acquisition inputs get a maximum
+input delay of 620.678 ps (355 + 265.678) and a minimum of 231.184 ps
+from the edge at the ``clk`` port. A top that times the block with the
+views and these SDCs therefore counts the budgets from the same point
+as the sign-off did.
+
+Note that in ``shift`` the hand-off SDCs take the reference that the
+constraints find in OpenROAD with ``scan_en`` held high, while the
+sign-off command timed ``shift`` from the same reference as ``func``.
+The early arrival of the shift reference is 2.9 ps earlier at SS,
+2.2 ps at TT and 2.8 ps at FF. The hand-off SDCs of ``shift``
+therefore read that much less hold slack at the acquisition inputs and
+``res_ready``, and that much more at the pass-through and result
+outputs, than section 6.2 gives. The scan ports, whose paths change
+with ``scan_en`` held high, read more hold slack still, at SS 20.7 ps
+more at ``scan_in`` and 49.2 ps more at ``scan_out`` (route-05, views
+check). The top must take the smaller of the two figures. The
+``stall_broadcast`` group is copied into the hand-off SDCs with its
+registers by name, so they too need the block's netlist wherever that
+group is read.
+
+7 Scan
+======
+
+The 6,788 chained flops form eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, all on the west edge. The flops are split into eight
+horizontal bands of equal count, chain 0 in the southmost band, and
+each chain runs through four stripes of its band, east and west in
+turn, so that it starts and ends near the west edge (specification,
+section 13.4). The 72 spare flops are in no chain (section 8). The
+chains are listed below with their end flops and wire length from the
+flow's chain report, and the polarity at ``scan_out`` (route-05).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 10 9 34 33
+
+   * - Chain
+     - Flops
+     - Length
+     - Polarity
+     - First flop, at ``scan_in``
+     - Last flop, at ``scan_out``
+   * - 0
+     - 848
+     - 1,910.3 um
+     - true
+     - ``g_lane[0].u_lane.u_fold_ram.skid_data[13]_reg``
+     - ``g_lane[0].u_lane.fit_coefficient[7][3]_reg``
+   * - 1
+     - 849
+     - 1,933.4 um
+     - inverted
+     - ``g_lane[0].u_lane.fit_coefficient[3][11]_reg``
+     - ``g_lane[0].u_lane.bcast_transform[13]_reg``
+   * - 2
+     - 849
+     - 1,863.3 um
+     - inverted
+     - ``u_sequencer.inplace_pair[6]_reg``
+     - ``u_sequencer.readout_live[8]_reg``
+   * - 3
+     - 848
+     - 2,008.9 um
+     - true
+     - ``u_sequencer.readout_delay[2][20]_reg``
+     - ``u_config.agg_state[0]_reg``
+   * - 4
+     - 848
+     - 2,182.8 um
+     - true
+     - ``u_sequencer.arrived[87]_reg``
+     - ``u_sequencer.arrived[72]_reg``
+   * - 5
+     - 849
+     - 1,876.7 um
+     - inverted
+     - ``u_pass.stage_data[42]_reg``
+     - ``u_sequencer.arrived[32]_reg``
+   * - 6
+     - 848
+     - 1,994.3 um
+     - true
+     - ``g_lane[1].u_lane.fit_coefficient[7][10]_reg``
+     - ``g_lane[1].u_lane.fit_coefficient[2][3]_reg``
+   * - 7
+     - 849
+     - 2,146.2 um
+     - inverted
+     - ``g_lane[1].u_lane.fit_coefficient[6][14]_reg``
+     - ``g_lane[1].u_lane.fit_coefficient[11][18]_reg``
+
+The ``SDFH`` flop has only an inverted output, so the data inverts at
+every flop. A chain of odd length delivers its data inverted at
+``scan_out``, and one of even length delivers it true. The scan
+simulation of the final netlist traced all 6,788 chained flops into the
+eight chains, found none of the 72 spare flops in a chain, and compared
+2,052 bits at ``scan_out`` over 1,105 shift cycles with no mismatch
+(route-05). It runs at logic level without delays, so capture cycles
+are not simulated and shift timing rests on the sign-off's ``shift``
+mode.
+
+No scan-chain description is handed off beyond the netlist. The views
+of section 9 are all that ``make handoff`` writes, and they carry no DEF
+``SCANCHAINS`` section and no list of the chain order. The flow's chain
+report, from which the table above is taken, gives each chain's flop
+count, length and end flops but not its order, and it is not among the
+views. The order within each chain must be traced in the netlist, from
+each flop's ``QN`` to the next flop's ``SI``.
+
+Shift runs in the ``shift`` mode, with ``scan_en`` high and a 10 ns
+period. The longest chain takes 849 shift cycles, 8.49 us at 100 MHz.
+Test insertion at the top must allow for the following:
+
+- ``scan_en`` is active high. It drives the scan enable of every chained
+  flop and the test enable of every clock gate.
+- The scan pins lie on the west edge, between y = 3.276 and 36.880 um,
+  on the side of the deinterleaver.
+- The four macros are not scanned and have no test logic of their own,
+  so test generation takes them as black boxes with unknown read data.
+  The SRAM wrappers' read registers are scan flops.
+- ``rst_n`` reaches only the first stage of the reset synchronizer,
+  which is a scan flop, and every reset inside is synchronous. The
+  chains therefore control the reset during test. No chain ends on the
+  first synchronizer stage.
+- ``scan_out`` is wired to the last flop of each chain in every mode.
+  Outside shift it carries functional data, which the top must ignore.
+- The spare flops hold their data, scan-in and scan-enable pins low and
+  are not in any chain, so they take a constant in test. A spare flop
+  taken into use by a metal-only change stays outside the chains.
+
+8 Spare Cells
+=============
+
+The block carries 22 clusters of spare cells for metal-only changes
+after tape-out, 484 cells in all: 412 gates and 72 ``SDFHx1`` flops.
+Each cluster holds 22 cells and one ``TIELOx1`` cell that drives every
+spare input in the cluster. A unit gets one cluster for every 1,800 of
+its cells, placed at the centroids of a split of its cell positions,
+which gives eight clusters in each lane, four in the result unit and
+two in the sequencer. A lane cluster holds 19 gates for datapath
+patches and 3 flops, and a result or sequencer cluster 18 gates for
+control patches and 4 flops. The mix of gates is given in the
+specification, section 13.6.
+
+The clusters are listed below with the mean position of their cells
+from the south-west corner in R0, in the final database (route-05).
+Legalization after placement moved 77 of the 506 cells of the clusters,
+tie cells included, by at most 2.4 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 16 16 16
+
+   * - Cluster
+     - Unit
+     - Centre x
+     - Centre y
+     - Gates
+     - Flops
+   * - ``spare_lane0_0``
+     - Lane 0
+     - 19.6 um
+     - 28.7 um
+     - 19
+     - 3
+   * - ``spare_lane0_1``
+     - Lane 0
+     - 39.3 um
+     - 23.9 um
+     - 19
+     - 3
+   * - ``spare_lane0_2``
+     - Lane 0
+     - 49.4 um
+     - 55.2 um
+     - 19
+     - 3
+   * - ``spare_lane0_3``
+     - Lane 0
+     - 74.2 um
+     - 21.6 um
+     - 19
+     - 3
+   * - ``spare_lane0_4``
+     - Lane 0
+     - 98.6 um
+     - 46.7 um
+     - 19
+     - 3
+   * - ``spare_lane0_5``
+     - Lane 0
+     - 115.2 um
+     - 25.8 um
+     - 19
+     - 3
+   * - ``spare_lane0_6``
+     - Lane 0
+     - 118.8 um
+     - 47.4 um
+     - 19
+     - 3
+   * - ``spare_lane0_7``
+     - Lane 0
+     - 137.4 um
+     - 41.1 um
+     - 19
+     - 3
+   * - ``spare_lane1_0``
+     - Lane 1
+     - 17.1 um
+     - 94.7 um
+     - 19
+     - 3
+   * - ``spare_lane1_1``
+     - Lane 1
+     - 38.7 um
+     - 96.6 um
+     - 19
+     - 3
+   * - ``spare_lane1_2``
+     - Lane 1
+     - 59.6 um
+     - 57.0 um
+     - 19
+     - 3
+   * - ``spare_lane1_3``
+     - Lane 1
+     - 78.1 um
+     - 56.6 um
+     - 19
+     - 3
+   * - ``spare_lane1_4``
+     - Lane 1
+     - 74.9 um
+     - 103.2 um
+     - 19
+     - 3
+   * - ``spare_lane1_5``
+     - Lane 1
+     - 72.6 um
+     - 76.2 um
+     - 19
+     - 3
+   * - ``spare_lane1_6``
+     - Lane 1
+     - 103.9 um
+     - 67.3 um
+     - 19
+     - 3
+   * - ``spare_lane1_7``
+     - Lane 1
+     - 113.7 um
+     - 99.3 um
+     - 19
+     - 3
+   * - ``spare_result_0``
+     - Result
+     - 97.7 um
+     - 68.2 um
+     - 18
+     - 4
+   * - ``spare_result_1``
+     - Result
+     - 120.5 um
+     - 74.2 um
+     - 18
+     - 4
+   * - ``spare_result_2``
+     - Result
+     - 135.5 um
+     - 94.2 um
+     - 18
+     - 4
+   * - ``spare_result_3``
+     - Result
+     - 137.3 um
+     - 66.9 um
+     - 18
+     - 4
+   * - ``spare_sequencer_0``
+     - Sequencer
+     - 14.5 um
+     - 66.3 um
+     - 18
+     - 4
+   * - ``spare_sequencer_1``
+     - Sequencer
+     - 38.4 um
+     - 54.2 um
+     - 18
+     - 4
+
+The spare gates and the tie cells carry dont_touch, so no repair
+resized or removed them. The spare flops have their clock pins on
+ungated leaves of the register tree, so they are clocked and timed
+like any register, and their data, scan-in and scan-enable pins are
+tied low.
+
+A metal-only change uses a cluster near the logic that it patches, as
+follows:
+
+- The metal from the cluster's tie cell to each input that the change
+  needs is cut, and the unused inputs stay tied low.
+- The inputs and the output are connected by metal to the nets of the
+  patch, and the nets that the patch replaces are cut where they leave
+  their old drivers.
+- The changed nets are routed again on M1 to M7 and the block is
+  extracted and timed again at every corner, with the views made again.
+- A spare flop is already clocked, so only its ``D`` pin is cut from
+  the tie and connected. It has only an inverted output (``QN``), and it
+  stays out of the scan chains.
+
+9 Views
+=======
+
+``make handoff`` writes the views from the final database of a flow run
+and compares the timing views and hand-off SDCs with flat timing. For
+route-05 the views were built from its final database and a SPEF
+extracted from it with the flow's own extraction, and checked in the
+same way (route-05). Each view, what it was checked against and what
+was not checked are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 28 28
+
+   * - View
+     - Made from
+     - Checked against
+     - Not checked
+   * - ``cumbia_pre.gds``
+     - The final GDS, with fill
+     - Sign-off DRC (the kit's deck) and LVS, and the GDS against the
+       database (signoff-06)
+     - DRC outside the 42 of 208 windows that the deck drew, the 17
+       rules that stock blocks break too, the macros' interiors (black
+       boxes), and devices, which the kit's LVS does not extract
+   * - ``cumbia_pre.lef``
+     - Abstract of the final database, with every layer obstructed
+     - Read by the views check, which builds a one-instance top from
+       its signal pins
+     - Pin access by a top router, the M9 supply pins under the M9
+       obstruction, and the pins against the GDS
+   * - ``cumbia_pre_SS.lib``, ``cumbia_pre_TT.lib``,
+       ``cumbia_pre_FF.lib``
+     - Late timing model of each corner from the final netlist and
+       SPEF, in a session of its own, without a driving cell or
+       derates, with ``scan_en`` free
+     - Flat timing at each corner, on setup and hold of every port in
+       the 8 port groups, with the early views read beside them
+     - OCV, the ``func`` and ``shift`` modes apart, and the area and
+       supply pins (below)
+   * - ``cumbia_pre_SS_early.lib``, ``cumbia_pre_TT_early.lib``,
+       ``cumbia_pre_FF_early.lib``
+     - The late view of the corner, with each output's clock-to-output
+       arcs moved to its early arrival. A top reads it with
+       ``read_liberty -min``.
+     - As the late views, where it sets the hold rows of the outputs
+     - As the late views
+   * - ``cumbia_pre_func_SS.sdc`` to ``cumbia_pre_shift_FF.sdc``
+     - The sign-off SDCs of each mode as they ran at each corner, with
+       the reference latency as numbers (section 6.5)
+     - The sign-off SDCs on the flat block, on setup and hold of every
+       port in the 8 port groups, at each corner and in each mode
+     - Reading at the top without the block's netlist, which the
+       ``stall_broadcast`` group needs
+   * - ``cumbia_pre.v``
+     - The final netlist
+     - Equivalence with the synthesized netlist and the RTL, with every
+       compare point proved, and the testbench runs on the netlist
+       (signoff-06)
+     - Equivalence with ``scan_en`` high and at ``scan_out``, capture
+       cycles, and timing in simulation
+   * - ``cumbia_pre.spef``
+     - Extraction of the final database, one set of RC rules for every
+       corner
+     - Used by the views check on the flat side
+     - Corner-specific parasitics, which the kit does not provide
+
+The views check compares the setup and hold slack of every port of
+the 8 port groups (acquisition, result ready, reset, scan enable, scan
+input, pass-through, result and scan output) at SS, TT and FF, each
+side against its reference, with a tolerance of 3 ps. A row that
+neither side times (the hold of ``rst_n``, and ``scan_en``, which the
+sign-off SDCs hold constant) counts as not timed. Its results for
+route-05 are listed below.
+
+======================================  =========================  ===========================
+Comparison                              Largest difference         Result
+======================================  =========================  ===========================
+Views against flat timing               0.39 ps, on output ports   Pass, 48 of 48 rows
+Hand-off SDCs against sign-off SDCs     0.01 ps                    Pass, 78 rows, 18 not timed
+======================================  =========================  ===========================
+
+The input rows of the views agree with flat timing exactly, and every
+difference lies on the outputs' clock-to-output. A planted fault, with
+the SS early view replaced by a copy of the late view, failed the check
+on the hold rows of the three output groups, which read 14.0 to 17.2 ps
+more hold slack than flat timing (route-03). A top that read only the
+late views would see that much hold slack too many on the outputs.
+
+The Liberty views have two further limits. They list ``VDD`` and
+``VSS`` as ordinary input pins, without ``pg_pin`` groups, and they
+give an area of 10,335.2 um\ :sup:`2`, close to the area of the cells
+and macros, and not the outline area of 18,129.5 um\ :sup:`2`. A top must take
+the outline from the LEF.
+
+The macro has one typical Liberty view, which the sign-off derates by
+10% at every corner. The figures that rest on it are estimates: the
+macro power and the total power (section 3.2), the static IR drop
+(section 3.3), the clock arrival at the macros (section 4.2) and the
+timing of every internal path through a macro. The port arcs of the
+timing views start or end at the port registers and pass through no
+macro.
