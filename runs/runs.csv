@@ -42,3 +42,4 @@ route-05g,2,global route,0.0,0.0,0.0,0,,,,,107,route-05.rst
 route-05,2,route,,,,0,0,10393,46911,62.1,2674,route-05.rst
 signoff-06,2,signoff,6.8,0.0,3.3,0,0,10393,46911,62.1,792,route-05.rst
 signoff-07,2,release,6.8,0.0,3.3,0,0,10393,46911,62.1,892,route-05.rst
+checks-04,2,checks,,,,,,,,,724,checks-04.rst
