@@ -147,10 +147,13 @@ $(FLOW_OUT)/6_2_route.odb: $(STAMPS)/droute.hash
 	$(call run,$(OPENROAD) flow/detail_route.tcl,6_2_route)
 
 # The ECO reads parasitics extracted in a session of their own, since
-# extraction drops the router's patches from the database in memory.
+# extraction drops the router's patches from the database in memory. Its
+# second round repairs what the first round's routing left.
 $(FLOW_OUT)/6_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_2_route.odb EXTRACT_SPEF=$(FLOW_OUT)/6_2_route.spef $(OPENROAD) flow/extract.tcl,6_3_extract)
-	$(call run,$(OPENROAD) flow/eco.tcl,6_3_eco)
+	$(call run,env ECO_ROUND=1 $(OPENROAD) flow/eco.tcl,6_3_eco_1)
+	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_3_eco_1.odb EXTRACT_SPEF=$(FLOW_OUT)/6_3_eco_1.spef $(OPENROAD) flow/extract.tcl,6_3_extract_1)
+	$(call run,env ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,6_3_eco_2)
 
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/finish.hash
 	$(call run,$(OPENROAD) flow/finish.tcl,6_4_finish)
@@ -179,7 +182,7 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --reference-dir $(FLOW_OUT),6_5_layer_map)
 
 # The macro has a LEF abstract and no layout, so its cell stays empty.
-$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt
 	$(call run,env GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=cumbia_pre \
 	  -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
@@ -238,10 +241,12 @@ signoff-early: $(FLOW_OUT)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_place.odb
 
 # The whole flow from RTL to GDS, every check of the sign-off in both
-# modes and at all corners, then the project's own checks and the
-# hand-off views
+# modes and at all corners, then the hand-off views, the project's own
+# checks, which read the scan description among the views, and the
+# views' check against the sign-off's figures
 signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) views
 	$(MAKE) own-checks handoff
 
 # The release compares its figures with the record, so it follows a

@@ -35,7 +35,24 @@ class ScanError(Exception):
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=]|\S")
 
 
-class Netlist:
+class TokenReader:
+    label = "parse error"
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def take(self, expected=None):
+        token = self.peek()
+        if token is None or (expected is not None and token != expected):
+            raise ScanError(f"{self.label} near '{self.context()}': expected {expected}, found {token}")
+        self.position += 1
+        return token
+
+    def context(self):
+        return " ".join(self.tokens[max(0, self.position - 6):self.position + 1])
+
+
+class Netlist(TokenReader):
     def __init__(self, path):
         text = open(path).read()
         text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
@@ -47,19 +64,6 @@ class Netlist:
         self.instances = {}
         self.aliases = []
         self.parse()
-
-    def peek(self):
-        return self.tokens[self.position] if self.position < len(self.tokens) else None
-
-    def take(self, expected=None):
-        token = self.peek()
-        if token is None or (expected is not None and token != expected):
-            raise ScanError(f"parse error near '{self.context()}': expected {expected}, found {token}")
-        self.position += 1
-        return token
-
-    def context(self):
-        return " ".join(self.tokens[max(0, self.position - 6):self.position + 1])
 
     def name(self):
         token = self.take()
@@ -346,6 +350,155 @@ def walk_chains(netlist, modules):
 
 
 # ----------------------------------------------------------------------
+# Chain description
+# ----------------------------------------------------------------------
+
+# The DEF spells a name with a backslash before each bracket inside it,
+# which the netlist's escaped identifiers leave out.
+def plain_name(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# The inversion count has no field in DEF, so the description's comment
+# table carries it, one row for each chain.
+INVERSION_ROW = re.compile(r"^#\s+(\S+)\s+(\d+)\s+(\d+)\s+(true|inverted)\s", re.M)
+
+
+class Description(TokenReader):
+    label = "description parse error"
+
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            raise ScanError(f"no description {path}")
+        text = open(path).read()
+        self.inversions = {match.group(1): (int(match.group(3)), match.group(4))
+                           for match in INVERSION_ROW.finditer(text)}
+        self.tokens = re.sub(r"(^|\s)#[^\n]*", " ", text).split()
+        self.position = 0
+        self.design = None
+        self.chains = []
+        self.parse()
+
+    def parse(self):
+        while self.peek() is not None:
+            keyword = self.take()
+            if keyword in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS"):
+                self.take()
+                self.take(";")
+            elif keyword == "DESIGN":
+                self.design = self.take()
+                self.take(";")
+            elif keyword == "SCANCHAINS":
+                self.scan_chains()
+            elif keyword == "END":
+                self.take("DESIGN")
+                if self.peek() is not None:
+                    raise ScanError(f"description has text after END DESIGN: {self.peek()}")
+            else:
+                raise ScanError(f"description has {keyword}, which the check does not read")
+        if self.design is None:
+            raise ScanError("description has no DESIGN")
+
+    # Only the form that flow/scan_description.py writes is read: each chain
+    # from a scan_in pin to a scan_out pin with one ORDERED list.
+    def scan_chains(self):
+        count = int(self.take())
+        self.take(";")
+        while self.peek() != "END":
+            self.take("-")
+            chain = {"name": self.take(), "start": None, "stop": None, "flops": None}
+            while self.peek() != ";":
+                self.take("+")
+                option = self.take()
+                if option == "PARTITION":
+                    self.take()
+                    if self.peek() == "MAXBITS":
+                        self.take()
+                        self.take()
+                elif option in ("START", "STOP"):
+                    self.take("PIN")
+                    chain[option.lower()] = self.take()
+                elif option == "ORDERED":
+                    if chain["flops"] is not None:
+                        raise ScanError(f"description chain {chain['name']} has a second ORDERED list")
+                    chain["flops"] = []
+                    while self.peek() not in ("+", ";", None):
+                        instance = self.take()
+                        pins = {}
+                        while self.peek() == "(":
+                            self.take("(")
+                            kind = self.take()
+                            pins[kind] = self.take()
+                            self.take(")")
+                        chain["flops"].append((instance, pins))
+                else:
+                    raise ScanError(f"description chain {chain['name']}: + {option} is not read by the check")
+            self.take(";")
+            if chain["start"] is None or chain["stop"] is None or chain["flops"] is None:
+                raise ScanError(f"description chain {chain['name']} lacks START, STOP or ORDERED")
+            self.chains.append(chain)
+        self.take("END")
+        self.take("SCANCHAINS")
+        if count != len(self.chains):
+            raise ScanError(f"description announces {count} chains and holds {len(self.chains)}")
+
+
+# Each chain of the netlist is compared with the description's chain from
+# the same scan_in, and the first difference of each chain is named.
+def compare_description(description, netlist, chains):
+    differences = []
+    if description.design != netlist.top:
+        differences.append(f"design {description.design}, the netlist's is {netlist.top}")
+    if len(description.chains) != len(chains):
+        differences.append(f"{len(description.chains)} chains, the netlist has {len(chains)}")
+    starts = {}
+    for chain in description.chains:
+        if chain["start"] in starts:
+            differences.append(f"two chains start at {chain['start']}")
+        starts[chain["start"]] = chain
+
+    for index, chain in enumerate(chains):
+        scan_in = f"scan_in[{index}]"
+        scan_out = f"scan_out[{index}]"
+        described = starts.get(scan_in)
+        if described is None:
+            differences.append(f"chain {index}: no chain starts at {scan_in}")
+            continue
+        label = f"chain {index} ({described['name']})"
+        if described["stop"] != scan_out:
+            differences.append(f"{label}: ends at {described['stop']}, in the netlist at {scan_out}")
+
+        flops = chain["flops"]
+        names = [plain_name(instance) for instance, _ in described["flops"]]
+        if len(names) != len(flops):
+            differences.append(f"{label}: {len(flops)} flops in the netlist, {len(names)} in the description")
+        for position, (traced, listed) in enumerate(zip(flops + [None], names + [None])):
+            if traced != listed:
+                differences.append(f"{label}: first difference at flop {position + 1} from {scan_in}: "
+                                   f"{traced or 'end of chain'} in the netlist, "
+                                   f"{listed or 'end of chain'} in the description")
+                break
+        for position, (instance, pins) in enumerate(described["flops"]):
+            if pins != {"IN": "SI", "OUT": "QN"}:
+                text = " ".join(f"( {kind} {pin} )" for kind, pin in pins.items())
+                differences.append(f"{label}: flop {position + 1} ({plain_name(instance)}) has pins {text or 'none'}, "
+                                   f"expected ( IN SI ) ( OUT QN )")
+                break
+
+        if described["name"] not in description.inversions:
+            differences.append(f"{label}: no inversion count in the description")
+            continue
+        inversions, polarity = description.inversions[described["name"]]
+        if inversions != chain["inversions"]:
+            differences.append(f"{label}: {chain['inversions']} inversions in the netlist, "
+                               f"{inversions} in the description")
+        if polarity != ("inverted" if inversions % 2 else "true"):
+            differences.append(f"{label}: {inversions} inversions and {polarity} at {scan_out} "
+                               f"in the description")
+    return differences
+
+
+# ----------------------------------------------------------------------
 # Stimulus and testbench
 # ----------------------------------------------------------------------
 
@@ -512,11 +665,32 @@ def corrupt(source, target, kind, platform):
     print(f"scan_flush.py: fault copy {target}: {note}")
 
 
+# 'order' exchanges two flops of the chain from scan_in[3] in a copy of
+# the description and leaves the netlist alone.
+def corrupt_description(source, target):
+    description = Description(source)
+    chain = next((chain for chain in description.chains if chain["start"] == "scan_in[3]"), None)
+    if chain is None or len(chain["flops"]) < 401:
+        raise ScanError("the description has no chain from scan_in[3] of 401 flops or more")
+    first, second = chain["flops"][100][0], chain["flops"][400][0]
+    lines = open(source).read().split("\n")
+    rows = []
+    for name in (first, second):
+        found = [row for row, line in enumerate(lines) if line.split()[:1] == [name]]
+        if len(found) != 1:
+            raise ScanError(f"{name} is on {len(found)} lines of the description")
+        rows += found
+    lines[rows[0]], lines[rows[1]] = lines[rows[1]], lines[rows[0]]
+    open(target, "w").write("\n".join(lines))
+    print(f"scan_flush.py: fault copy {target}: flops 101 and 401 of {chain['name']} exchanged "
+          f"({plain_name(first)}, {plain_name(second)})")
+
+
 # ----------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------
 
-def check(netlist_path, folder, platform):
+def check(netlist_path, folder, platform, description_path=None):
     started = time.time()
     if not os.path.isfile(netlist_path):
         raise ScanError(f"no netlist {netlist_path}")
@@ -531,6 +705,15 @@ def check(netlist_path, folder, platform):
     chains, scan_flops, unchained, spares = walk_chains(netlist, modules)
     print(f"netlist  {netlist_path}: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
           f"{len(spares)} spare flops")
+    differences = []
+    if description_path:
+        description = Description(description_path)
+        differences = compare_description(description, netlist, chains)
+        listed = sum(len(chain["flops"]) for chain in description.chains)
+        verdict = "differs from the netlist" if differences else "equal to the netlist in ports, order and inversions"
+        print(f"description {description_path}: {len(description.chains)} chains, {listed} flops, {verdict}")
+        for difference in differences:
+            print(f"description {difference}")
 
     streams, free, rows, cycles = stimulus(netlist, chains)
     open(f"{folder}/stimulus.txt", "w").write("\n".join(rows) + "\n")
@@ -543,7 +726,7 @@ def check(netlist_path, folder, platform):
     # Compare
     # ------------------------------------------------------------------
 
-    failed = False
+    failed = bool(differences)
     print(f"{'Chain':<6s} {'Length':>6s} {'Polarity':>9s} {'Compared':>9s} {'Mismatches':>11s}  First")
     for index, chain in enumerate(chains):
         length = len(chain["flops"])
@@ -579,16 +762,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--out", default="build/scanflush")
-    parser.add_argument("--corrupt", choices=["swap", "enable"])
+    parser.add_argument("--description")
+    parser.add_argument("--corrupt", choices=["swap", "enable", "order"])
     parser.add_argument("--copy")
     arguments = parser.parse_args()
 
     platform = f"{os.environ.get('FLOW_HOME', '')}/platforms/asap7"
     try:
+        if arguments.corrupt == "order":
+            if not arguments.description:
+                raise ScanError("the order fault needs --description")
+            corrupt_description(arguments.description, arguments.copy)
+            return 0
         if arguments.corrupt:
             corrupt(arguments.netlist, arguments.copy, arguments.corrupt, platform)
             return 0
-        passed = check(arguments.netlist, arguments.out, platform)
+        passed = check(arguments.netlist, arguments.out, platform, arguments.description)
     except (ScanError, OSError, RecursionError) as error:
         print(f"scan_flush.py: {error}")
         passed = False

@@ -16,7 +16,13 @@ set clock_sink_pin    clk
 # tree (flow/clock_gates.py), so that each gated subtree stays one or
 # two buffer levels deep.
 set clock_gate_max_sinks 160
-set hold_margin       5
+
+# Hold margins (ps). The block closes hold at sign-off to 6 ps at every
+# corner, since a top's flat timing reads hold inside a block 4 to 6 ps
+# worse than the block alone. Each stage repairs to a little more, and
+# the ECO to 3 ps more, which its own rerouting can take away.
+set hold_target       6
+set hold_margin       8
 
 # The kit's hold buffers, which the placement dont_use list takes out
 # with every *xp* cell. Each gives more delay per cell than a BUFx2, so
@@ -40,20 +46,21 @@ set route_threads       8
 # most of their tracks out of the global router's capacity.
 set route_adjustment {M1 0.8 M2 0.5 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set antenna_iterations 3
-set route_hold_margin  5
+set route_hold_margin  8
 
 # ----------------------------------------------------------------------
 # Timing ECO on extracted parasitics
 # ----------------------------------------------------------------------
 
 # The ECO times its ports again in one session for each corner, as
-# sign-off does, and moves its port delays to read no better there, so
-# the hold margin is the plain repair margin of the earlier stages. On
-# route-02 the ECO's hold after repair read within 0.1 ps of a fresh
-# extraction in single-corner sessions at SS, TT and FF (run eco-02).
+# sign-off does, and moves its port delays to read no better there. Its
+# setup margin of 10 ps covers the result unit's residual paths, which
+# the tree leaves with up to 59 ps of skew against them: at 3 ps they
+# signed off at +4.5 ps, and two pin swaps at 10 ps gave +11.6 ps
+# (run eco-04).
 set eco_corners      {ss tt ff}
-set eco_setup_margin 3
-set eco_hold_margin  5
+set eco_setup_margin 10
+set eco_hold_margin  9
 
 # Fill goes in after routing, so it takes no decap cells, whose M1
 # can break spacing to the wires. The filler needs each flavor in use.

@@ -80,4 +80,46 @@ place_edge west [concat [bus scan_in 8] [bus scan_out 8] scan_en rst_n clk] $cor
 place_edge east [concat pt_valid [bus pt_data 44]] $band_low $band_high
 place_edge east [concat res_ready res_valid [bus res_data 96]] $band_high $core_high
 
+# ----------------------------------------------------------------------
+# Pin approach keep-outs
+# ----------------------------------------------------------------------
+
+# A top reaches each pin on its own layer from outside, or by a via onto
+# it from the layer above or below. The block's routing is kept off
+# both approaches to the keep-out depth: the tracks next to the pin on
+# its own layer, and the pin's span on the layers on either side. The
+# pin's own track stays open, so the block's net leaves the pin on its
+# own layer and turns only beyond the keep-out.
+set keepout [expr {round($pin_keepout_depth * $dbu)}]
+set keepouts 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer  [$box getTechLayer]
+            set pitch  [$layer getPitch]
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+            set half   [expr {([$box yMax] - [$box yMin]) / 2}]
+            if {[$box xMin] == [$die xMin]} {
+                set x1 [$die xMin]
+                set x2 [expr {[$die xMin] + $keepout}]
+            } else {
+                set x1 [expr {[$die xMax] - $keepout}]
+                set x2 [$die xMax]
+            }
+            foreach side {-1 1} {
+                set track [expr {$centre + $side * $pitch}]
+                odb::dbObstruction_create $block $layer $x1 [expr {$track - $half}] $x2 [expr {$track + $half}]
+                incr keepouts
+            }
+            foreach neighbour [list [[$layer getLowerLayer] getLowerLayer] [[$layer getUpperLayer] getUpperLayer]] {
+                odb::dbObstruction_create $block $neighbour \
+                    $x1 [expr {$centre - $pitch - $half}] $x2 [expr {$centre + $pitch + $half}]
+                incr keepouts
+            }
+        }
+    }
+}
+puts "pins.tcl: $keepouts keep-out boxes, [format %.3f $pin_keepout_depth] um deep"
+
 write_db $out_dir/2_floorplan.odb

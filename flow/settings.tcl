@@ -35,9 +35,39 @@ proc kit_libs {corner flavors} {
             $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
             $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
             $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-            $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+            [clock_gate_lib asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
     }
     return $files
+}
+
+# The kit's clock gates condition their CLK to GCLK fall arc on
+# ENA + !ENA * SE. OpenSTA then passes no clock through a gate whose SE
+# is held high, so in shift every register behind a gate went untimed,
+# while the sign-off reads the arc without the condition. Every session
+# reads a run-time copy of the sequential Liberty without it, made once
+# under build/liberty.
+proc clock_gate_lib {name} {
+    global lib_dir
+    set copy_dir [expr {[info exists ::env(LIBERTY_OUT)] ? $::env(LIBERTY_OUT) : "build/liberty"}]
+    set copy $copy_dir/$name
+    if {[file exists $copy]} {
+        return $copy
+    }
+    set file [open $lib_dir/$name]
+    set text [read $file]
+    close $file
+    set pattern {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n}
+    set arcs [regsub -all $pattern $text {\1} text]
+    if {$arcs == 0} {
+        error "settings.tcl: no conditioned clock-gate arc in $name"
+    }
+    file mkdir $copy_dir
+    set partial $copy.[pid]
+    set file [open $partial w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $partial $copy
+    return $copy
 }
 
 set site_name   asap7sc7p5t
@@ -86,6 +116,7 @@ set macro_halo       0.54
 set hold_strip       2.16
 set hold_density     30
 set pin_layers       {M4 M6}
+set pin_keepout_depth 0.5
 set scan_swap        {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # ----------------------------------------------------------------------

@@ -167,6 +167,11 @@ for inst, _ in spares:
     if not is_flop(inst):
         inst.setDoNotTouch(True)
 
+# Later legalization moved 77 of 506 spares by up to 2.4 um (route-05),
+# so the spares are FIRM where they are put.
+for inst, _ in spares:
+    inst.setPlacementStatus("FIRM")
+
 # The Tcl error of a failed check comes back as the result, not as an
 # exception.
 result = design.evalTclString("check_placement -verbose")
