@@ -216,6 +216,15 @@ check-flow: $(FLOW_OUT)/4_place.odb
 check-faults: $(FLOW_OUT)/4_place.odb
 	python3 checks/faults.py $(FLOW_OUT)/4_place.odb
 
+# Spares of the final layout where the spare report lists them, FIRM.
+# The fault moves one by a site and must fail.
+.PHONY: check-spares check-spares-fault
+check-spares:
+	$(OPENROAD_PYTHON) checks/spare_positions.py $(FLOW_OUT)/6_final.odb $(REPORTS)/4_4_spares.txt
+
+check-spares-fault:
+	! $(OPENROAD_PYTHON) checks/spare_positions.py $(FLOW_OUT)/6_final.odb $(REPORTS)/4_4_spares.txt --move
+
 # The gate checks constraints, macros, pins and supply, which do not
 # depend on timing-driven placement, so it places without it.
 ci-flow: TIMING_DRIVEN = 0
@@ -258,13 +267,14 @@ release: signoff
 
 .PHONY: own-checks own-faults handoff
 
-own-checks: check-floorplan check-reset-x check-scan check-clocks report-stall
+own-checks: check-floorplan check-reset-x check-scan check-spares check-clocks report-stall
 
 # Each own check on a planted bad input, where it must fail
-own-faults: check-faults check-reset-x-fault check-scan-fault check-clocks-fault check-views-fault
+own-faults: check-faults check-reset-x-fault check-scan-fault check-spares-fault check-clocks-fault \
+  check-views-fault check-views-physical-fault
 
 handoff: views
-	$(MAKE) check-views
+	$(MAKE) check-views check-views-physical
 
 ci: TIMING_DRIVEN = 0
 ci: model-test check-reset-x signoff-bench ci-flow signoff-early

@@ -24,25 +24,30 @@ set port_groups {
 # Comparison
 # ----------------------------------------------------------------------
 
-# Each pair holds the side under test and its reference: the views
-# against the flat block under the views' own constraints, and the
-# hand-off SDC against the sign-off SDC on the flat block. A port fails
-# where its slack differs by more than the tolerance, or where only one
-# side times it.
+# The views are compared with the flat block under the views' own
+# constraints, port by port. The hand-off SDC of each mode is compared
+# with the sign-off run's own figures, path by path, on every port path
+# that the sign-off lists. A row fails where a slack differs by more than
+# the tolerance, or where only one side times it.
 if {$side eq "compare"} {
     set tolerance $::env(CHECK_TOLERANCE)
 
-    proc read_table {path} {
-        set rows {}
+    proc read_lines {path} {
         if {![file exists $path]} {
-            return $rows
+            return {}
         }
         set file [open $path]
-        foreach line [split [string trim [read $file]] \n] {
-            lassign [split $line \t] group port setup hold
+        set lines [lmap line [split [string trim [read $file]] \n] {split $line \t}]
+        close $file
+        return $lines
+    }
+
+    proc read_table {path} {
+        set rows {}
+        foreach fields [read_lines $path] {
+            lassign $fields group port setup hold
             dict set rows $port [list $group $setup $hold]
         }
-        close $file
         return $rows
     }
 
@@ -54,16 +59,22 @@ if {$side eq "compare"} {
         return [format %.2f [tcl::mathfunc::min {*}$values]]
     }
 
+    proc read_paths {path} {
+        set rows {}
+        foreach fields [read_lines $path] {
+            lassign $fields group port check signoff handoff
+            dict lappend rows $group,$check [list $signoff $handoff]
+        }
+        return $rows
+    }
+
     set pairs {}
     foreach one $corner {
         lappend pairs [list $one view/flat view_$one flat_$one]
-        foreach mode $::env(CHECK_MODES) {
-            lappend pairs [list $one $mode/sdc handoff_${mode}_$one signoff_${mode}_$one]
-        }
     }
 
     set format "%-6s %-10s %-13s %-6s %9s %9s %8s %6s  %s"
-    set lines [list [format $format corner compared group check reference tested "max diff" ports result]]
+    set lines [list [format $format corner compared group check reference tested "max diff" count result]]
     set failures 0
     foreach pair $pairs {
         lassign $pair one label tested reference
@@ -111,6 +122,42 @@ if {$side eq "compare"} {
                 }
                 lappend lines [format $format $one $label $group $check [worst $reference_values] \
                     [worst $tested_values] [format %.2f $largest] $ports $result]
+            }
+        }
+    }
+    foreach one $corner {
+        foreach mode $::env(CHECK_MODES) {
+            set label $mode/sdc
+            set paths [read_paths $check_dir/handoff_${mode}_$one.tsv]
+            if {![dict size $paths]} {
+                lappend lines "$one $label: no table of handoff_${mode}_$one"
+                incr failures
+                continue
+            }
+            dict for {group patterns} $port_groups {
+                foreach check {setup hold} {
+                    set rows [expr {[dict exists $paths $group,$check] ? [dict get $paths $group,$check] : {}}]
+                    set largest 0.0
+                    set result [expr {[llength $rows] ? "pass" : "not timed"}]
+                    foreach row $rows {
+                        lassign $row reference tested
+                        if {$tested eq ""} {
+                            set result FAIL
+                            continue
+                        }
+                        set difference [expr {abs($tested - $reference)}]
+                        set largest [expr {max($largest, $difference)}]
+                        if {$difference > $tolerance} {
+                            set result FAIL
+                        }
+                    }
+                    if {$result eq "FAIL"} {
+                        incr failures
+                    }
+                    lappend lines [format $format $one $label $group $check \
+                        [worst [lmap row $rows {lindex $row 0}]] [worst [lmap row $rows {lindex $row 1}]] \
+                        [format %.2f $largest] [llength $rows] $result]
+                }
             }
         }
     }
@@ -209,9 +256,6 @@ switch $side {
         set_input_delay  0 -clock clk $inputs
         set_output_delay 0 -clock clk $outputs
     }
-    signoff {
-        read_sdc constraints/$::env(CHECK_MODE).sdc
-    }
     handoff {
         read_sdc $views_dir/cumbia_pre_$::env(CHECK_MODE)_$corner.sdc
     }
@@ -238,20 +282,71 @@ proc worst_slack {port delay} {
     return [expr {$worst eq "" ? "" : [format %.2f $worst]}]
 }
 
+# The hand-off SDC times each port path that the sign-off run lists at
+# this mode and corner, from the same start to the same end, so that
+# the two read the same path.
+proc signoff_paths {} {
+    global port_groups
+    set facts $::env(SIGNOFF_TIMING)/$::env(CHECK_MODE)/$::env(CHECK_CORNER)/sta.tsv
+    if {![file exists $facts]} {
+        error "views_check.tcl: no sign-off timing at $facts"
+    }
+    set group_of {}
+    dict for {group patterns} $port_groups {
+        foreach port [get_ports $patterns] {
+            dict set group_of [get_full_name $port] $group
+        }
+    }
+    set rows {}
+    set file [open $facts]
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        if {[lindex $fields 0] ne "slack"} continue
+        if {[llength $fields] != 7} {
+            error "views_check.tcl: unparsed line in $facts: $line"
+        }
+        lassign $fields - delay role on_port slack end start
+        if {$on_port} {
+            set port $end
+            set query [list -through [get_pins $start] -to [get_ports $end]]
+        } elseif {[dict exists $group_of $start]} {
+            set port $start
+            set query [list -from [get_ports $start] -to [get_pins $end]]
+        } else {
+            continue
+        }
+        if {![dict exists $group_of $port]} continue
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        set handoff ""
+        foreach path [find_timing_paths {*}$query -path_delay $delay -group_path_count 1] {
+            set handoff [format %.2f [sta::time_sta_ui [$path slack]]]
+        }
+        lappend rows [join [list [dict get $group_of $port] $port $check \
+            [format %.2f [expr {$slack * 1000}]] $handoff $start $end] \t]
+    }
+    close $file
+    return $rows
+}
+
 set rows {}
 set ports 0
-dict for {group patterns} $port_groups {
-    foreach port [get_ports $patterns] {
-        lappend rows [join [list $group [get_full_name $port] [worst_slack $port max] [worst_slack $port min]] \t]
-        incr ports
+if {$side eq "handoff"} {
+    set rows [signoff_paths]
+    set ports [llength $rows]
+} else {
+    dict for {group patterns} $port_groups {
+        foreach port [get_ports $patterns] {
+            lappend rows [join [list $group [get_full_name $port] [worst_slack $port max] [worst_slack $port min]] \t]
+            incr ports
+        }
     }
 }
 
 set name $side
-if {$side in {signoff handoff}} {
+if {$side eq "handoff"} {
     append name _$::env(CHECK_MODE)
 }
 set file [open $check_dir/${name}_$corner.tsv w]
 puts $file [join $rows \n]
 close $file
-puts "$name $corner: $ports ports"
+puts "$name $corner: $ports [expr {$side eq "handoff" ? "sign-off port paths" : "ports"}]"

@@ -763,6 +763,21 @@ Pins are on M4 and M6. Acquisition, clock, reset and scan are on the
 west edge and pass-through and results on the east edge, in bus order.
 No signal pin is on the north or south edge.
 
+Each signal pin has a routing keep-out in front of it, from the die
+edge to a depth of 0.5 um, which the block's own wiring never enters.
+On the pin's layer it covers the track on either side of the pin, and
+on the layers below and above it covers the pin and one track on either
+side. A top reaches a pin on its own layer from outside, or by a via
+onto it from the layer below or above. The via lands within the pin's
+0.084 um and needs its landing metal and the 0.04 um end-of-line
+spacing beyond it, about 0.2 um on the 0.064 um pitch of M6 and M7. The
+depth of 0.5 um leaves the top's router more than twice that, and lies
+within the 2.70 um margin between the die edge and the core, so it
+costs no placement site. The pin's own track is left open, so that
+the block's net leaves the pin straight on the pin's layer and turns
+only beyond the keep-out. This holds for the ``clk`` net too, whose
+trunk therefore starts 0.5 um inside the edge.
+
 13.3 Power Grid
 ---------------
 
@@ -872,9 +887,10 @@ resizes or removes them. The spare flops are left free, because the
 tree builder stops on a dont_touch flop on a clock net. Their clock
 pins are on the root clock net, so that the tree takes them as sinks
 and timing sees them clocked, and their data, scan-in and scan-enable
-pins are tied low. They join no scan chain. The list of spares with
-their positions is written by the flow to the spare report of the
-placement stage.
+pins are tied low. They join no scan chain. Every spare is FIRM once
+placed, so that no later legalization moves it, and the list of spares
+with their positions, which the flow writes to the spare report of the
+placement stage, holds in the final layout.
 
 14 Sizes and Margins
 ====================
@@ -900,6 +916,16 @@ The main ranges follow from 10-bit samples and N up to 256.
   150.552 x 120.420 um, a ratio of 1.2502 (run place-04).
 - Macro rows: 2 x 42 um of the 116.1 um core height, which leaves a
   middle band of about 32 um.
+- Hold: every internal endpoint and every input port, at the budgets'
+  minimum input delay of 0 ps, closes hold to +6 ps at sign-off at SS,
+  TT and FF, because a top's flat timing reads hold inside a block 4 to
+  6 ps worse than the block alone. The repair after the tree and at
+  global route works to 8 ps. The ECO works to 9 ps in each of its two
+  rounds, since routing its own repairs again took up to 1.7 ps at FF
+  (runs hold-01 and route-06).
+- Setup: the ECO repairs setup to 10 ps at SS, which keeps the result
+  unit's residual paths, with up to 59 ps of clock skew against them,
+  above +6.8 ps (run eco-04).
 - Cells: 43,968 at synthesis and 46,911 after the clock tree, hold
   repair, the spare cells and the ECO (plus 2,732 taps), against the
   planned 48,000 (run route-05). The block holds 6,788 flops, all with

@@ -16,10 +16,13 @@ read_db $source_dir/6_final.odb
 # ----------------------------------------------------------------------
 
 if {$corner eq "abstract"} {
-    # Whole layers are obstructed, because with shape obstructions a top's
-    # router found no access point on clk behind the M4 and M5 trunk
-    # (DRT-0073).
-    write_abstract_lef -bloat_occupied_layers $views_dir/cumbia_pre.lef
+    # The writer gives the block's own shapes without bloat, but its
+    # obstructions cover the M9 supply straps, which are pins, and the end
+    # of each signal pin's own wire. abstract_lef.py cuts them at the pins.
+    set raw_lef $views_dir/cumbia_pre.lef.raw
+    write_abstract_lef -bloat_factor 0 $raw_lef
+    exec python3 flow/abstract_lef.py $raw_lef $views_dir/cumbia_pre.lef $pin_keepout_depth >@ stdout
+    file delete $raw_lef
     exit
 }
 
@@ -42,6 +45,82 @@ read_sdc flow/views.sdc
 
 set late_view $views_dir/cumbia_pre_$corner.lib
 write_timing_model -library_name cumbia_pre_$corner -cell_name cumbia_pre $late_view
+
+# ----------------------------------------------------------------------
+# Supply pins and outline area
+# ----------------------------------------------------------------------
+
+# The model writer lists VDD and VSS as plain inputs and gives the area
+# of the cells and macros. Both are replaced, with the kit's nominal
+# voltage of the corner and the area of the die box.
+set voltage ""
+foreach file [kit_libs $corner $flavors] {
+    set channel [open $file]
+    if {[file extension $file] eq ".gz"} {
+        zlib push gunzip $channel
+    }
+    set found ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;} $line -> found]} break
+    }
+    close $channel
+    if {$found eq "" || ($voltage ne "" && $found != $voltage)} {
+        error "views.tcl: nominal voltage of $file is '$found', against $voltage"
+    }
+    set voltage $found
+}
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set dbu   [$block getDbUnitsPerMicron]
+set outline_area [format %.4f [expr {[$die dx] * double([$die dy]) / ($dbu * $dbu)}]]
+
+set file [open $late_view]
+set model_lines [split [read -nonewline $file] \n]
+close $file
+
+set late_lines {}
+set supply ""
+set edits {area 0 voltage 0 VDD 0 VSS 0}
+foreach line $model_lines {
+    if {$supply ne ""} {
+        if {[string match "*\{*" $line]} {
+            error "views.tcl: group inside the $supply pin"
+        }
+        if {[string trim $line] eq "\}"} {
+            set supply ""
+        }
+        continue
+    }
+    if {[regexp {^(\s*)pin\("(VDD|VSS)"\)\s*\{\s*$} $line -> indent supply]} {
+        set type [dict get {VDD primary_power VSS primary_ground} $supply]
+        lappend late_lines "${indent}pg_pin (\"$supply\") \{" \
+            "$indent  pg_type : $type;" \
+            "$indent  voltage_name : $supply;" \
+            "$indent\}"
+        dict incr edits $supply
+        continue
+    }
+    if {[regexp {^(\s*)area\s*:} $line -> indent]} {
+        set line "${indent}area : $outline_area;"
+        dict incr edits area
+    }
+    lappend late_lines $line
+    if {[regexp {^\s*nom_voltage\s*:} $line]} {
+        lappend late_lines "  voltage_map (VDD, $voltage);" "  voltage_map (VSS, 0);"
+        dict incr edits voltage
+    }
+    if {[regexp {^(\s*)pin\(".+"\)\s*\{} $line -> indent]} {
+        lappend late_lines "$indent  related_power_pin : VDD;" "$indent  related_ground_pin : VSS;"
+    }
+}
+if {$edits ne {area 1 voltage 1 VDD 1 VSS 1}} {
+    error "views.tcl: unexpected model from the writer: $edits"
+}
+
+set file [open $late_view w]
+puts $file [join $late_lines \n]
+close $file
 
 # ----------------------------------------------------------------------
 # Early model of the corner
@@ -86,10 +165,6 @@ foreach port [all_outputs] {
         }
     }
 }
-
-set file [open $late_view]
-set late_lines [split [read -nonewline $file] \n]
-close $file
 
 set early_lines {}
 set pin ""

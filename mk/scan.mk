@@ -8,17 +8,7 @@ SCAN_DESCRIPTION ?= $(VIEWS_OUT)/cumbia_pre.scandef
 SCAN_OUT         ?= build/scanflush
 SCAN_FAULTS      := swap enable
 
-.PHONY: scan-description check-scan check-scan-fault
-
-# ----------------------------------------------------------------------
-# Description
-# ----------------------------------------------------------------------
-
-# The database is not a prerequisite, so the target never starts the
-# flow. It writes the description again on every call.
-scan-description:
-	@mkdir -p $(VIEWS_OUT)
-	$(OPENROAD_PYTHON) flow/scan_description.py $(FLOW_OUT)/6_final.odb $(VIEWS_OUT)/cumbia_pre.scandef
+.PHONY: check-scan check-scan-fault
 
 # ----------------------------------------------------------------------
 # Shift simulation

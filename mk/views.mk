@@ -15,7 +15,8 @@ VIEWS_SDC := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),cum
 
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),cumbia_pre_$(corner).lib cumbia_pre_$(corner)_early.lib)
 
-VIEWS_FILES := cumbia_pre.lef $(VIEWS_LIBS) cumbia_pre.v cumbia_pre.spef cumbia_pre.gds $(VIEWS_SDC)
+VIEWS_FILES := cumbia_pre.lef $(VIEWS_LIBS) cumbia_pre.v cumbia_pre.spef cumbia_pre.gds cumbia_pre.scandef \
+  $(VIEWS_SDC)
 
 VIEWS_ENV := VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_THREADS=$(VIEWS_THREADS)
 
@@ -23,10 +24,11 @@ VIEWS_ENV := VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_THREADS=$
 # Views
 # ----------------------------------------------------------------------
 
-.PHONY: views check-views check-views-fault check-views-fault-corner check-views-fault-early
+.PHONY: views check-views check-views-fault check-views-fault-corner check-views-fault-early \
+  check-views-fault-shift
 views: $(VIEWS_OUT)/manifest.sha256
 
-$(VIEWS_OUT)/cumbia_pre.lef: $(VIEWS_SOURCE)/6_final.odb flow/views.tcl flow/settings.tcl
+$(VIEWS_OUT)/cumbia_pre.lef: $(VIEWS_SOURCE)/6_final.odb flow/views.tcl flow/abstract_lef.py flow/settings.tcl
 	@mkdir -p $(@D)
 	$(call run,env $(VIEWS_ENV) VIEWS_CORNER=abstract $(VIEWS_OPENROAD) flow/views.tcl,views_abstract)
 
@@ -65,6 +67,13 @@ $(VIEWS_OUT)/cumbia_pre.gds: $(VIEWS_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+.PHONY: scan-description
+scan-description: $(VIEWS_OUT)/cumbia_pre.scandef
+
+$(VIEWS_OUT)/cumbia_pre.scandef: $(VIEWS_SOURCE)/6_final.odb flow/scan_description.py
+	@mkdir -p $(@D)
+	$(call run,$(OPENROAD_PYTHON) flow/scan_description.py $< $@,views_scandef)
+
 $(VIEWS_OUT)/manifest.sha256: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 	cd $(VIEWS_OUT) && sha256sum $(VIEWS_FILES) > manifest.sha256
 
@@ -83,7 +92,11 @@ VIEWS_TOLERANCE ?= 3
 VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
 VIEWS_CHECK_MODES   ?= $(VIEWS_MODES)
 
+# Sign-off run whose per-path port figures the hand-off SDCs must give
+SIGNOFF_TIMING ?= build/signoff/cumbia_pre/timing
+
 views_session = env $(VIEWS_ENV) CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_DIR=$(VIEWS_CHECK) \
+  SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
   $(VIEWS_OPENROAD) checks/views_check.tcl > $(VIEWS_CHECK)/$(1)_$(3)_$(2).log 2>&1 \
   || { tail -n 20 $(VIEWS_CHECK)/$(1)_$(3)_$(2).log; exit 1; }
 
@@ -100,10 +113,8 @@ check-views:
 	    $(call views_session,$${side},$${corner},views); \
 	  done; \
 	  for mode in $(VIEWS_CHECK_MODES); do \
-	    for side in signoff handoff; do \
-	      echo "check-views: $$side $$mode $$corner"; \
-	      $(call views_session,$${side},$${corner},$${mode}); \
-	    done; \
+	    echo "check-views: handoff $$mode $$corner"; \
+	    $(call views_session,handoff,$${corner},$${mode}); \
 	  done; \
 	done
 	env $(VIEWS_ENV) CHECK_SIDE=compare CHECK_CORNER="$(VIEWS_CHECK_CORNERS)" CHECK_MODES="$(VIEWS_CHECK_MODES)" \
@@ -131,7 +142,7 @@ define views_fault_run
 	grep -q '^VIEWS CHECK FAIL' $(VIEWS_FAULT)/check.log
 endef
 
-check-views-fault: check-views-fault-corner check-views-fault-early
+check-views-fault: check-views-fault-corner check-views-fault-early check-views-fault-shift
 
 # The SS views and the func SDC at SS are those of FF.
 check-views-fault-corner:
@@ -149,3 +160,85 @@ check-views-fault-early:
 	sed 's/^library (cumbia_pre_SS)/library (cumbia_pre_SS_early)/' $(VIEWS_OUT)/cumbia_pre_SS.lib \
 	  > $(VIEWS_FAULT)/cumbia_pre_SS_early.lib
 	$(call views_fault_run,)
+
+# The shift SDC at SS holds scan inputs 20.7 ps later than the sign-off,
+# as release 1.0's did.
+check-views-fault-shift:
+	$(views_fault_copy)
+	rm $(VIEWS_FAULT)/cumbia_pre_shift_SS.sdc
+	awk '/^set_input_delay .* -min .*scan_in/ { $$5 = sprintf("%.3f", $$5 + 20.7) } { print }' \
+	  $(VIEWS_OUT)/cumbia_pre_shift_SS.sdc > $(VIEWS_FAULT)/cumbia_pre_shift_SS.sdc
+	! cmp -s $(VIEWS_OUT)/cumbia_pre_shift_SS.sdc $(VIEWS_FAULT)/cumbia_pre_shift_SS.sdc
+	$(call views_fault_run,shift)
+
+# ----------------------------------------------------------------------
+# Physical view check
+# ----------------------------------------------------------------------
+
+# A top with the abstract in R0 and in MX, each in a session of its own,
+# then the Liberty views and the verdict. Like the timing check it reads
+# the set as it lies.
+VIEWS_PHYSICAL = $(VIEWS_OUT)_physical
+VIEWS_ORIENTATIONS := R0 MX
+
+views_physical_session = env $(VIEWS_ENV) CHECK_DIR=$(VIEWS_PHYSICAL) CHECK_PART=$(1) \
+  CHECK_ORIENTATIONS="$(VIEWS_ORIENTATIONS)" CHECK_FILES="manifest.sha256 $(VIEWS_FILES)" CHECK_LIBS="$(VIEWS_LIBS)" \
+  $(VIEWS_OPENROAD) checks/views_physical.tcl > $(VIEWS_PHYSICAL)/$(1).log 2>&1
+
+# A session that stops on an error prints no verdict, so the rule adds
+# the failing one.
+.PHONY: check-views-physical
+check-views-physical:
+	@rm -rf $(VIEWS_PHYSICAL)
+	@mkdir -p $(VIEWS_PHYSICAL)
+	@for orientation in $(VIEWS_ORIENTATIONS); do \
+	  echo "check-views-physical: top with the block in $$orientation"; \
+	  $(call views_physical_session,$${orientation}) || tail -n 20 $(VIEWS_PHYSICAL)/$${orientation}.log; \
+	done
+	@$(call views_physical_session,verdict) || true
+	@sed -n '/^FAIL\|^orientation/,$$p' $(VIEWS_PHYSICAL)/verdict.log
+	@tail -n 1 $(VIEWS_PHYSICAL)/verdict.log | grep -qx 'VIEWS PHYSICAL PASS' || \
+	  { tail -n 1 $(VIEWS_PHYSICAL)/verdict.log | grep -qx 'VIEWS PHYSICAL FAIL' || \
+	    { tail -n 20 $(VIEWS_PHYSICAL)/verdict.log; echo 'VIEWS PHYSICAL FAIL'; }; exit 1; }
+
+# Each fault is a copy of the set with one change and its manifest made
+# again, and must fail the physical check.
+VIEWS_FAULT_PIN ?= clk
+
+define views_physical_fault_run
+	cd $(VIEWS_FAULT) && sha256sum $(VIEWS_FILES) > manifest.sha256
+	$(MAKE) --no-print-directory check-views-physical VIEWS_OUT=$(VIEWS_FAULT) > $(VIEWS_FAULT)/physical.log 2>&1 || true
+	grep -E '^(FAIL|VIEWS PHYSICAL)' $(VIEWS_FAULT)/physical.log
+	grep -q '^VIEWS PHYSICAL FAIL' $(VIEWS_FAULT)/physical.log
+endef
+
+.PHONY: check-views-physical-fault check-views-physical-fault-pin check-views-physical-fault-supply \
+  check-views-physical-fault-area
+check-views-physical-fault: check-views-physical-fault-pin check-views-physical-fault-supply \
+  check-views-physical-fault-area
+
+# An obstruction on its own layer over one signal pin
+check-views-physical-fault-pin:
+	$(views_fault_copy)
+	rm $(VIEWS_FAULT)/cumbia_pre.lef
+	awk -v pin='$(VIEWS_FAULT_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
+	  inside && $$1 == "LAYER" { layer = $$2 } inside && $$1 == "RECT" { rect = $$0; inside = 0 } \
+	  { print } $$0 == "  OBS" { print "    LAYER " layer " ;"; print rect } \
+	  END { if (rect == "") exit 1 }' $(VIEWS_OUT)/cumbia_pre.lef > $(VIEWS_FAULT)/cumbia_pre.lef
+	$(views_physical_fault_run)
+
+# The whole-layer M9 obstruction of release 1.0, over the supply straps
+check-views-physical-fault-supply:
+	$(views_fault_copy)
+	rm $(VIEWS_FAULT)/cumbia_pre.lef
+	awk '$$1 == "SIZE" { width = $$2; height = $$4 } { print } \
+	  $$0 == "  OBS" { print "    LAYER M9 ;"; print "     RECT  0 0 " width " " height " ;" }' \
+	  $(VIEWS_OUT)/cumbia_pre.lef > $(VIEWS_FAULT)/cumbia_pre.lef
+	$(views_physical_fault_run)
+
+# The SS view with the cell area that the model writer gives
+check-views-physical-fault-area:
+	$(views_fault_copy)
+	rm $(VIEWS_FAULT)/cumbia_pre_SS.lib
+	sed 's/^\(\s*area : \).*/\110335.244;/' $(VIEWS_OUT)/cumbia_pre_SS.lib > $(VIEWS_FAULT)/cumbia_pre_SS.lib
+	$(views_physical_fault_run)
