@@ -141,13 +141,23 @@ for name, layer, rect in signal_shapes:
     else:
         sys.exit(f"abstract_lef.py: pin {name} does not reach the outline")
 
-zone_layers = {}
-for (name, layer, rect), zone in zip(signal_shapes, zones):
-    if zone not in zone_layers.setdefault(layer, []):
-        zone_layers[layer].append(zone)
+# The layout's keep-out boxes are routing blockages of the block, not
+# metal, and they fill the zone from the edge to the depth exactly. They
+# are left out, so that a top can reach each pin on its own layer and by
+# a via from the layers beside it.
+def across(rect, zone):
+    axis = 0 if zone[3] - zone[1] == height else 1
+    return clip(rect, zone) == rect and rect[axis] == zone[axis] and rect[axis + 2] == zone[axis + 2]
+
+
+edge_zones = [zone for number, zone in enumerate(zones) if zone not in zones[:number]]
+keepouts = set()
 in_zones = {}
 for index, (layer, rect, line) in enumerate(obstructions):
-    if any(clip(rect, zone) for zone in zone_layers.get(layer, [])):
+    reached_zones = [zone for zone in edge_zones if clip(rect, zone)]
+    if any(across(rect, zone) for zone in reached_zones):
+        keepouts.add(index)
+    elif reached_zones:
         in_zones.setdefault(layer, []).append(index)
 
 # ----------------------------------------------------------------------
@@ -190,6 +200,8 @@ current = None
 cut = 0
 removed = 0
 for index, (layer, rect, line) in enumerate(obstructions):
+    if index in keepouts:
+        continue
     pieces = [rect]
     if index in owners:
         pieces = subtract(rect, owners[index][1])
@@ -210,8 +222,9 @@ for index, (layer, rect, line) in enumerate(obstructions):
 
 with open(out_path, "w") as out:
     out.write("# Abstract of cumbia_pre, generated from the final database by flow/views.tcl\n")
-    out.write("# and flow/abstract_lef.py. Obstructions are the block's own shapes, cut at the pins.\n")
-    out.write(f"# Each signal pin holds its own wire on its layer up to {lef_number(depth)} um from the edge.\n")
+    out.write("# and flow/abstract_lef.py. Obstructions are the block's own shapes, cut at the pins,\n")
+    out.write("# without the pin keep-outs. Each signal pin holds its own wire on its layer up to\n")
+    out.write(f"# {lef_number(depth)} um from the edge.\n")
     for kind, item in lines:
         if kind == "obs":
             out.writelines(obs_lines)
@@ -222,5 +235,6 @@ with open(out_path, "w") as out:
 
 wired = sum(1 for shapes in port_shapes if shapes)
 print(f"abstract_lef.py: {len(obstructions)} obstructions, {cut} overlap a pin, {removed} of them removed")
+print(f"abstract_lef.py: {len(keepouts)} keep-out boxes left out")
 print(f"abstract_lef.py: own wire of {wired} of {len(signal_shapes)} signal pins, "
       f"{len(owners)} obstructions, moved into the pins as {sum(map(len, port_shapes))} shapes")
