@@ -91,6 +91,12 @@ def clip(rect, box):
     return piece if piece[0] < piece[2] and piece[1] < piece[3] else None
 
 
+def across(rect, zone):
+    """Inside the zone and over its whole depth"""
+    axis = 0 if zone[3] - zone[1] == height else 1
+    return clip(rect, zone) == rect and rect[axis] == zone[axis] and rect[axis + 2] == zone[axis + 2]
+
+
 def subtract(rect, hole):
     """Pieces of rect outside hole"""
     x1, y1, x2, y2 = rect
@@ -128,50 +134,55 @@ def lef_rect(rect, indent):
 
 depth = round(float(depth_text) * units)
 width, height = size
-zones = []
-for name, layer, rect in signal_shapes:
+
+
+def edge_zone(name, rect, extent):
     if rect[0] == 0:
-        zones.append([0, 0, depth, height])
-    elif rect[2] == width:
-        zones.append([width - depth, 0, width, height])
-    elif rect[1] == 0:
-        zones.append([0, 0, width, depth])
-    elif rect[3] == height:
-        zones.append([0, height - depth, width, height])
-    else:
-        sys.exit(f"abstract_lef.py: pin {name} does not reach the outline")
+        return [0, 0, extent, height]
+    if rect[2] == width:
+        return [width - extent, 0, width, height]
+    if rect[1] == 0:
+        return [0, 0, width, extent]
+    if rect[3] == height:
+        return [0, height - extent, width, height]
+    sys.exit(f"abstract_lef.py: pin {name} does not reach the outline")
+
+
+# A pin's own wire runs straight on the pin's layer to its first via,
+# 0.6 to 4.0 um from the edge (route-07), and all of it joins the pin. Cut
+# at the keep-out, the rest abutted the pin as an obstruction, whose end a
+# top's router took for another net's line end (LEF58 end-of-line
+# keep-out) on every pin that it reached on the pin's layer.
+own_wire_reach = 10 * units
+zones = [edge_zone(name, rect, depth) for name, layer, rect in signal_shapes]
+reaches = [edge_zone(name, rect, own_wire_reach) for name, layer, rect in signal_shapes]
 
 # The layout's keep-out boxes are routing blockages of the block, not
 # metal, and they fill the zone from the edge to the depth exactly. They
 # are left out, so that a top can reach each pin on its own layer and by
 # a via from the layers beside it.
-def across(rect, zone):
-    axis = 0 if zone[3] - zone[1] == height else 1
-    return clip(rect, zone) == rect and rect[axis] == zone[axis] and rect[axis + 2] == zone[axis + 2]
-
-
 edge_zones = [zone for number, zone in enumerate(zones) if zone not in zones[:number]]
+edge_reaches = [zone for number, zone in enumerate(reaches) if zone not in reaches[:number]]
 keepouts = set()
-in_zones = {}
+near_edge = {}
 for index, (layer, rect, line) in enumerate(obstructions):
-    reached_zones = [zone for zone in edge_zones if clip(rect, zone)]
-    if any(across(rect, zone) for zone in reached_zones):
+    if any(clip(rect, zone) and across(rect, zone) for zone in edge_zones):
         keepouts.add(index)
-    elif reached_zones:
-        in_zones.setdefault(layer, []).append(index)
+    elif any(clip(rect, zone) for zone in edge_reaches):
+        near_edge.setdefault(layer, []).append(index)
 
 # ----------------------------------------------------------------------
 # Own wire of each signal pin
 # ----------------------------------------------------------------------
 
 # Within the keep-out only the pin's own net lies on the pin's layer, and
-# metal that touches the pin there is that net. Its obstruction pieces are
-# moved into the pin, so that a top's wire which ends on the pin does not
-# meet them as foreign metal.
+# metal that touches the pin is that net. Its obstruction pieces near the
+# edge are moved into the pin, so that a top's wire which ends on the pin
+# does not meet them as foreign metal.
 owners = {}
 port_shapes = []
-for (name, layer, rect), zone in zip(signal_shapes, zones):
-    candidates = [(index, clip(obstructions[index][1], zone)) for index in in_zones.get(layer, [])]
+for (name, layer, rect), zone in zip(signal_shapes, reaches):
+    candidates = [(index, clip(obstructions[index][1], zone)) for index in near_edge.get(layer, [])]
     reached = [rect]
     members = []
     grown = True
@@ -223,8 +234,8 @@ for index, (layer, rect, line) in enumerate(obstructions):
 with open(out_path, "w") as out:
     out.write("# Abstract of cumbia_pre, generated from the final database by flow/views.tcl\n")
     out.write("# and flow/abstract_lef.py. Obstructions are the block's own shapes, cut at the pins,\n")
-    out.write("# without the pin keep-outs. Each signal pin holds its own wire on its layer up to\n")
-    out.write(f"# {lef_number(depth)} um from the edge.\n")
+    out.write(f"# without the pin keep-outs, {lef_number(depth)} um deep. Each signal pin holds its own\n")
+    out.write(f"# wire on its layer up to {lef_number(own_wire_reach)} um from the edge.\n")
     for kind, item in lines:
         if kind == "obs":
             out.writelines(obs_lines)

@@ -17,8 +17,10 @@ read_db $source_dir/6_final.odb
 
 if {$corner eq "abstract"} {
     # The writer gives the block's own shapes without bloat, but its
-    # obstructions cover the M9 supply straps, which are pins, and the end
-    # of each signal pin's own wire. abstract_lef.py cuts them at the pins.
+    # obstructions cover the M9 supply straps, which are pins, and each
+    # signal pin's own wire, and it writes the pin keep-outs as
+    # obstructions. abstract_lef.py cuts the obstructions at the pins,
+    # joins each pin's own wire to its pin and leaves the keep-outs out.
     set raw_lef $views_dir/cumbia_pre.lef.raw
     write_abstract_lef -bloat_factor 0 $raw_lef
     exec python3 flow/abstract_lef.py $raw_lef $views_dir/cumbia_pre.lef $pin_keepout_depth >@ stdout
