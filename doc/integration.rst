@@ -18,18 +18,25 @@ packetizer on its east edge. An instance is placed in R0 or MX, which
 keeps the acquisition edge on the west. MX reverses the order of the
 pins along both edges.
 
-This document describes release 1.0 of the block. Its figures come
-from run route-05 and from the whole sign-off of that run, signoff-06,
-and each names the run that produced it. Route-05 is the flow run from
+This document describes release 1.1 of the block. Its figures come
+from run route-07 and from the whole sign-off of that run, signoff-09,
+and each names the run that produced it. Route-07 is the flow run from
 RTL to GDS whose final database is handed off. It was built by
-``make release`` at 8 threads, from a fresh checkout of the repository
-and an empty build folder. Its figures come from the flow's own reports
-and from the project's own checks and view build on that database. Run
-signoff-06 is the recorded whole sign-off of the same database by the
-sign-off command. It passed all 28 checks that apply to the block, with
-the verdict PASS, and the release run against its record, signoff-07,
-passed as well. The few figures that were not measured again on
-route-05 are those of route-03, an earlier flow run, and name that run.
+``make release`` at 8 threads, from a fresh clone of the repository
+and an empty build folder. The flow ran at commit 5563148. The clone
+was then pulled to commit 552b53e, which changed only the views, the
+checks and the records, so no stage was rebuilt, and ``make release``
+ran there. After the release run the clone was pulled to commit
+dba29b9, which changed only the abstract writer, and ``make handoff``
+wrote the views again and ran both views checks. The figures of
+route-07 come from the flow's own reports and from the project's own
+checks and view build on its final database. Run signoff-09 is the recorded whole sign-off of the
+same database by the sign-off command. It passed all 28 checks that
+apply to the block, with the verdict PASS. Run signoff-10 is the release
+run against that record, and it passed as well, with every recorded
+figure within its tolerance. The few figures that were not measured
+again on route-07 are those of route-03, an earlier flow run, and name
+that run.
 
 1.1 Size
 --------
@@ -39,23 +46,23 @@ The sizes of one instance are listed below.
 =================  ===============================================  ===============
 Quantity           Value                                            Run
 =================  ===============================================  ===============
-Die outline        150.552 x 120.420 um, 18,129.5 um\ :sup:`2`      route-05
-Outline ratio      1.2502 : 1, west-east to north-south             route-05
-Core               145.152 x 116.100 um                             route-05
-Standard cells     46,911, plus 2,732 tap cells                     signoff-06
-Cell area          7,583.6 um\ :sup:`2`                             signoff-06
-Flops              6,860 ``SDFH``: 6,788 in the scan chains and     route-05
+Die outline        150.552 x 120.420 um, 18,129.5 um\ :sup:`2`      route-07
+Outline ratio      1.2502 : 1, west-east to north-south             route-07
+Core               145.152 x 116.100 um                             route-07
+Standard cells     47,116, plus 2,732 tap cells                     signoff-09
+Cell area          7,604.6 um\ :sup:`2`                             signoff-09
+Flops              6,860 ``SDFH``: 6,788 in the scan chains and     route-07
                    72 spare flops
-Clock gates        51 ``ICGx2_ASAP7_75t_L``                         route-05
-Macros             4 ``fakeram_256x64``, 2,809.0 um\ :sup:`2`       route-05
-Utilization        54.2% at sizing, 62.1% routed                    route-05, signoff-06
+Clock gates        51 ``ICGx2_ASAP7_75t_L``                         route-07
+Macros             4 ``fakeram_256x64``, 2,809.0 um\ :sup:`2`       route-07
+Utilization        54.2% at sizing, 62.3% routed                    route-07, signoff-09
 =================  ===============================================  ===============
 
 The four instances take 72,518 um\ :sup:`2` of the chip. The macros sit
 in two rows against the south and north core edges, lane 0 in the south
 row (y = 2.160 to 44.160 um) and lane 1 in the north row (y = 76.248 to
 118.248 um). In each row the fold memory spans x = 49.518 to 66.238 um
-and the partial-sum memory x = 84.220 to 100.940 um (route-05).
+and the partial-sum memory x = 84.220 to 100.940 um (route-07).
 
 1.2 Lanes and Phases
 --------------------
@@ -70,7 +77,7 @@ three energies of a record cover only that record's two phases. The
 host finds the main cursor across all four phases from two records.
 
 The result bits below are constant zero at ``LANES`` = 2. Each is
-driven by a tie cell of its own (route-05).
+driven by a tie cell of its own (route-07).
 
 ======================  ==================================================
 Bits                    Reason
@@ -94,10 +101,12 @@ or south edge. Within each group the pins run south to north in bus
 order, from bit 0, and alternate between M4 and M6. Pins of one layer
 therefore stand at twice the pitch. The positions below are pin centres
 from the south-west corner of the block in R0, read from the abstract
-of route-05. West pins span x = 0 to 0.084 um and east pins x = 150.468
-to 150.552 um. Each pin is 0.084 um deep, 0.024 um wide on M4 and
-0.032 um wide on M6. The pitch is the mean step, because each pin is
-snapped to a routing track.
+of route-07. Each pin is 0.084 um deep, 0.024 um wide on M4 and
+0.032 um wide on M6, and spans x = 0 to 0.084 um on the west edge and
+x = 150.468 to 150.552 um on the east edge. The abstract adds the pin's
+own wire of the same width, up to its first via, as a second shape, so
+the shapes of a pin reach 0.6 to 4.0 um from the edge (section 2.2). The pitch is the mean step,
+because each pin is snapped to a routing track.
 
 ====================  ====  ===================  ==========  ==========  ==========
 Group                 Edge  Layer                First y     Last y      Pitch
@@ -126,31 +135,41 @@ row.
 ----------
 
 Signals and the clock use M1 to M7, and M8 and M9 carry only the power
-mesh. The routed wire of each layer is listed below (signoff-06), with
-the share of the clock nets read from the final database of route-05.
+mesh. The routed wire of each layer is listed below (signoff-09), with
+the share of the clock nets read from the final database of route-07.
 
 =====  ================================================  ==========  ==========
 Layer  Use in the block                                  Wire        Clock
 =====  ================================================  ==========  ==========
-M1     Cell pins, follow-pin rails                       0.66 mm     0.02 mm
-M2     Signals, clock, follow-pin rails                  55.16 mm    3.76 mm
-M3     Signals, clock                                    102.83 mm   4.86 mm
-M4     Signals, clock, pins, macro supply pins           56.58 mm    2.90 mm
-M5     Signals, clock trunk, straps                      9.24 mm     2.23 mm
-M6     Signals, clock trunk, pins, straps                25.14 mm    0.39 mm
-M7     Signals, vertical straps                          0.04 mm     0.0006 mm
+M1     Cell pins, follow-pin rails                       0.62 mm     0.02 mm
+M2     Signals, clock, follow-pin rails                  54.86 mm    3.68 mm
+M3     Signals, clock                                    102.73 mm   4.86 mm
+M4     Signals, clock, pins, macro supply pins           56.75 mm    3.01 mm
+M5     Signals, clock trunk, straps                      9.41 mm     2.21 mm
+M6     Signals, clock trunk, pins, straps                25.36 mm    0.38 mm
+M7     Signals, vertical straps                          0.06 mm     0.0005 mm
 M8     Power mesh                                        0           0
 M9     Power mesh and block supply pins                  0           0
 =====  ================================================  ==========  ==========
 
-The abstract LEF obstructs every layer from M1 to M9 over the whole
-width of the block, from y = 1.453 to 118.625 um. Whole layers are
-obstructed because, with shape obstructions, a top router found no
-access point on ``clk`` behind the M4 and M5 clock trunk. The top can
-therefore route nothing over the block, on any layer, and nets that
-cross the footprint of an instance must go around it. Only strips of
-1.453 um along the south edge and 1.795 um along the north edge are
-free.
+Each signal pin has a routing keep-out in front of it, 0.5 um deep
+from the die edge. On the pin's layer it covers the track on either
+side of the pin, and on the layers below and above it covers the pin
+and one track on either side (specification, section 13.2). The
+block's own net leaves the pin straight on the pin's layer, so a top
+reaches every pin from outside on its own layer or by a via onto it.
+
+The abstract LEF obstructs M1 to M8 by the block's own shapes, without
+bloat, and leaves the approaches to the pins open. It gives the block's
+own straight wire of each pin's net on the pin's layer, from the pin to
+its first via, as a further shape of that pin, so that a top's wire
+that ends on the pin meets no line end of the block there. M9 carries only the supply pins (section 3.1), and the rest
+of M9 is free. A top may therefore route over the block on M9 between
+the straps, and on no lower layer, since the shapes of M1 to M8 cover
+the footprint densely. The views check places the abstract in a
+one-instance top in R0 and in MX and runs the detailed router's pin
+access, which found an access point on every one of the 207 signal
+pins in both orientations (section 9).
 
 3 Power
 =======
@@ -160,7 +179,7 @@ free.
 
 ``VDD`` and ``VSS`` are pins on M9, as north-south straps 1.6 um wide
 from y = 2.151 to 118.269 um. The strap positions are listed below as
-left edges from the south-west corner in R0 (route-05).
+left edges from the south-west corner in R0 (route-07).
 
 =======  ======  ============  ===========  ==========
 Net      Straps  First x       Last x       Pitch
@@ -177,26 +196,29 @@ continue the block's straps at the same x. The sign-off held every
 strap at the supply along its whole length, and a feed at the strap
 ends alone will give more drop than section 3.3 states.
 
-Note that the abstract obstructs M8 and M9 over the whole block, the
-supply pins included. Access to the M9 pins by a top router was
-therefore not checked, and the top's grid connection to them must be
-checked at the top.
+The abstract gives every M9 strap as a shape of its pin, ``VDD`` with
+``USE POWER`` and ``VSS`` with ``USE GROUND``, with no obstruction over
+it, and obstructs M8 only by the block's M8 straps. In the views check
+a top grid of M9 straps over the block's straps at the same width and
+pitch, joined by an M8 and M9 ring around the block, touched every
+strap of both nets in R0 and in MX, and no shape of the other net
+(section 9).
 
 3.2 Power
 ---------
 
 One instance draws 48.6 mW on the testbench's sustained workload in
 ``func``, at TT with the clock at 888 ps and 100% of the pins annotated
-(signoff-06). The share of each group is listed below.
+(signoff-09). The share of each group is listed below.
 
 =============  ========  ===========================
 Group          Power     Run
 =============  ========  ===========================
-Clock network  7.7 mW    signoff-06
-Sequential     9.2 mW    signoff-06
-Combinational  3.0 mW    signoff-06
-Macros         28.7 mW   signoff-06, estimate
-Total          48.6 mW   signoff-06, estimate
+Clock network  7.7 mW    signoff-09
+Sequential     9.2 mW    signoff-09
+Combinational  3.0 mW    signoff-09
+Macros         28.7 mW   signoff-09, estimate
+Total          48.6 mW   signoff-09, estimate
 =============  ========  ===========================
 
 Of the total, 27.1 mW is internal, 4.8 mW switching and 0.6 mW leakage
@@ -209,8 +231,8 @@ glitch power. Four instances draw about 194 mW on this workload.
 ------------------
 
 The static drop of the block, with every M9 strap held at the supply,
-is 5.95 mV (0.85%) on ``VDD`` and 6.17 mV (0.88%) on ``VSS``, at 0.70 V
-and 48.6 mW (signoff-06, estimate, because it rests on the macro
+is 5.95 mV (0.85%) on ``VDD`` and 5.48 mV (0.78%) on ``VSS``, at 0.70 V
+and 48.6 mW (signoff-09, estimate, because it rests on the macro
 power). The worst points lie at hold buffers beside the pin edge of
 lane 0's partial-sum memory, at (83.2, 33.8) um on ``VDD`` and at
 (83.3, 23.8) um on ``VSS``.
@@ -222,13 +244,13 @@ grid, bumps and package down to the block's M9 pins, is listed below.
 =======  ============  ===============  ===============  ===========================
 Rail     Limit         Block            Left to top      Run
 =======  ============  ===============  ===============  ===========================
-``VDD``  3%, 21.0 mV   0.85%, 5.95 mV   2.15%, 15.0 mV   signoff-06, estimate
-``VSS``  3%, 21.0 mV   0.88%, 6.17 mV   2.12%, 14.8 mV   signoff-06, estimate
+``VDD``  3%, 21.0 mV   0.85%, 5.95 mV   2.15%, 15.1 mV   signoff-09, estimate
+``VSS``  3%, 21.0 mV   0.78%, 5.48 mV   2.22%, 15.5 mV   signoff-09, estimate
 =======  ============  ===============  ===============  ===========================
 
 M9 is thin in this kit, and the sign-off closing notes for ASAP7 report
 1.3% to 2.7% of drop from the bump arrangement alone. The top's feed to
-the four instances must therefore be dense to stay within its 2.12% on ``VSS``.
+the four instances must therefore be dense to stay within its 2.15% on ``VDD``.
 
 4 Clock
 =======
@@ -239,10 +261,10 @@ the four instances must therefore be dense to stay within its 2.12% on ``VSS``.
 ``clk`` is on M4 on the west edge, at y = 43.596 um. It drives two
 ``BUFx24_ASAP7_75t_L`` cells, the root of the tree that feeds the clock
 gates and the first of two delay buffers ahead of the tree of the
-ungated registers. The pin with its net loads the driver with 18.0 fF
-at SS, 18.4 fF at TT and 19.0 fF at FF, of which 13.5 fF is wire, and
+ungated registers. The pin with its net loads the driver with 18.3 fF
+at SS, 18.6 fF at TT and 19.2 fF at FF, of which 13.7 fF is wire, and
 the timing views give the same figures as the pin's capacitance
-(route-05).
+(route-07).
 
 The block was timed with ``clk`` driven by ``BUFx8_ASAP7_75t_L``, which
 stands for a leaf of the top's clock tree, and the top must drive
@@ -251,26 +273,26 @@ rising transition of 37.9 ps at SS, 25.2 ps at TT and 17.3 ps at FF at
 the pin, and a rising delay of 15.6 ps, 11.7 ps and 10.2 ps to the
 nearer buffer, with the late derate. These driver figures were
 measured on route-03, whose load was about 1 fF lighter, and not again
-on route-05. The arrivals in section 4.2 include this driver.
+on route-05 or route-07. The arrivals in section 4.2 include this driver.
 
 4.2 Insertion Delay and Skew
 ----------------------------
 
 The clock arrivals at the 6,860 flops, the 6,788 chained flops and the
-72 spare flops, are listed below (signoff-06). Arrivals count from
+72 spare flops, are listed below (signoff-09). Arrivals count from
 the ideal edge at the driver's input and are taken midway between the
 early and late arrival, with 5% OCV. The spread is the largest
 difference between two flops. The early-to-late range gives the
-earliest early and the latest late arrival (route-05, own clock check).
+earliest early and the latest late arrival (route-07, own clock check).
 The port offset is the largest distance of one of the 217 port
 registers from the mean, against a limit of 44.4 ps.
 
 ======  ========  ==================  ========  ==================  ===============
 Corner  Mean      Range               Spread    Early to late       Port offset
 ======  ========  ==================  ========  ==================  ===============
-SS      248.4 ps  222.1 to 265.0 ps   42.9 ps   205.0 to 285.8 ps   11.5 ps
-TT      192.0 ps  172.2 to 205.6 ps   33.4 ps   159.2 to 221.4 ps   10.1 ps
-FF      160.0 ps  143.9 to 172.0 ps   28.2 ps   133.3 to 185.0 ps   9.6 ps
+SS      248.4 ps  221.6 to 265.7 ps   44.1 ps   204.6 to 285.3 ps   11.9 ps
+TT      191.9 ps  171.6 to 205.0 ps   33.5 ps   158.8 to 220.8 ps   10.4 ps
+FF      159.8 ps  143.3 to 171.4 ps   28.2 ps   132.7 to 184.3 ps   9.8 ps
 ======  ========  ==================  ========  ==================  ===============
 
 The port budgets of section 6 count from the mean arrival, so the top
@@ -278,22 +300,22 @@ balances its tree to that point. The neighbours' registers must see the
 edge when the block's registers do on average, which puts the block's
 ``clk`` pin one mean insertion delay ahead of them. The timing views
 give the tree from the pin itself, without the driver and without
-derates, as the rising clock-tree path listed below (route-05).
+derates, as the rising clock-tree path listed below (route-07).
 
 ======  ================  ================
 Corner  Shortest path     Longest path
 ======  ================  ================
-SS      201.8 ps          257.5 ps
-TT      159.6 ps          202.4 ps
-FF      134.9 ps          170.5 ps
+SS      201.1 ps          256.8 ps
+TT      158.9 ps          201.6 ps
+FF      134.2 ps          169.7 ps
 ======  ================  ================
 
 Each macro has a clock leaf buffer of its own, driven from the net of
-the nearest ungated register leaf. The four macros are clocked 11.9 to
-15.5 ps after the flop mean at SS (route-05, own clock check, an
+the nearest ungated register leaf. The four macros are clocked 11.2 to
+16.5 ps after the flop mean at SS (route-07, own clock check, an
 estimate, because the macro's clock pin comes from its typical view).
-The slowest clock transition at a flop is 33.4 ps at TT, against a
-limit of 60 ps (signoff-06).
+The slowest clock transition at a flop is 24.8 ps at TT, against a
+limit of 60 ps (signoff-09).
 
 4.3 Clock Gates
 ---------------
@@ -302,8 +324,8 @@ The RTL has 29 clock gates, 12 in each lane, 2 in the sequencer and 3
 in the result unit. Before the tree is built, the 9 gates with more
 than 160 sinks are split by place into copies with the same enable, so
 that the layout holds 51 ``ICGx2_ASAP7_75t_L`` cells: 19 in each lane,
-6 in the sequencer and 7 in the result unit (route-05). Their clock
-pins are reached 74.6 to 115.5 ps before the flop mean at SS (route-05,
+6 in the sequencer and 7 in the result unit (route-07). Their clock
+pins are reached 74.1 to 115.0 ps before the flop mean at SS (route-07,
 own clock check). The port registers are on ungated branches. Every
 gate takes its test enable from ``scan_en`` and passes the clock while
 ``scan_en`` is high, and reset forces every enable on. The top needs no
@@ -332,8 +354,8 @@ any that have not left by then are lost, as are every record and
 read-back in progress.
 
 The path from ``rst_n`` to the first stage is bounded to one period
-and has no hold check. It met that bound with 573.8 ps to spare at SS
-(signoff-06). Because each instance synchronizes its own reset,
+and has no hold check. It met that bound with 574.0 ps to spare at SS
+(signoff-09). Because each instance synchronizes its own reset,
 the four instances can leave reset in different cycles.
 
 5.2 Ports in Reset
@@ -384,7 +406,7 @@ No port accepts a transfer while the logic behind it is in reset.
 ---------------------
 
 The sign-off times the block in two modes with extracted parasitics
-at SS, TT and FF (signoff-06). Both modes use a setup uncertainty of
+at SS, TT and FF (signoff-09). Both modes use a setup uncertainty of
 27 ps, a hold uncertainty of 8 ps and OCV derates of 5% on cells and
 nets. The macro takes 10%, because it has a typical view only. The
 modes are listed below.
@@ -396,11 +418,12 @@ func    888.8 ps   0             Functional operation and scan capture
 shift   10 ns      1             Scan shift at 100 MHz
 ======  =========  ============  ================================================
 
-The worst internal slacks of the block in ``func`` are +6.8 ps of
-setup at SS, from ``u_result.residual_state[1]_reg`` to
-``u_result.fold_sum[42]_reg``, and +17.2 ps, +9.2 ps and +3.3 ps of
-hold at SS, TT and FF (signoff-06). The hold slack at FF is that of a
-macro write-data pin, so it is an estimate (section 9).
+The worst internal slacks of the block in ``func`` are +12.3 ps of
+setup at SS, from ``u_result.g_energy[0].g_present.low[2]_reg`` to
+``u_result.g_energy[0].g_present.low[23]_reg``, and +23.8 ps, +13.9 ps
+and +8.9 ps of hold at SS, TT and FF (signoff-09). The hold slack at FF
+is that of the scan link from ``g_lane[0].u_lane.a_word[21]_reg`` to
+``g_lane[0].u_lane.b_word[21]_reg``, which passes through no macro.
 
 6.2 Boundary Conditions and Port Budgets
 ----------------------------------------
@@ -418,17 +441,20 @@ Condition                           Value
 ==================================  ==========================================================
 Driver of every input but ``clk``   ``BUFx2_ASAP7_75t_L``
 Load on every output                4 fF
-Input pin loads on that driver      0.73 to 1.40 fF, ``scan_en`` 1.37 fF, at SS (route-05)
-Hold given by the neighbours        Data held to the block at least 6 ps past the mean clock
-                                    arrival (section 6.3). The sign-off assumed 0 ps (minimum
-                                    input delay).
+Input pin loads on that driver      0.75 to 1.26 fF, ``scan_en`` 1.37 fF, at SS (route-07)
+Hold given by the neighbours        Inputs may change from the mean clock arrival on (0 ps
+                                    minimum input delay)
 Hold needed by the neighbours       Outputs may change from the mean clock arrival on (0 ps
                                     minimum output delay)
 ==================================  ==========================================================
 
 The budgets of each mode and the worst slacks measured against them in
-``func`` are listed below (signoff-06). Setup is given at SS,
-where it is least, and hold at every corner.
+``func`` are listed below (signoff-09). Setup is given at SS,
+where it is least, and hold at every corner. The sign-off lists only
+the worst path into each endpoint, so the hold of ``res_ready`` at FF
+comes from a session on the final database with the FF hand-off SDC
+(route-07), where a path that the sign-off does not list reads 1.3 ps
+less.
 
 .. list-table::
    :header-rows: 1
@@ -446,63 +472,63 @@ where it is least, and hold at every corner.
      - input
      - 0 / 355 ps
      - 0 / 355 ps
-     - 294.3 ps
-     - 33.9 ps
-     - 19.3 ps
-     - 8.6 ps
+     - 270.1 ps
+     - 49.3 ps
+     - 31.8 ps
+     - 19.0 ps
    * - ``res_ready``
      - input
      - 0 / 485 ps
      - 0 / 485 ps
-     - 60.0 ps
-     - 27.7 ps
-     - 13.4 ps
-     - 9.0 ps
+     - 67.7 ps
+     - 84.7 ps
+     - 54.4 ps
+     - 38.3 ps
    * - ``pt_valid``, ``pt_data``
      - output
      - 0 / 445 ps
      - 0 / 445 ps
-     - 259.0 ps
-     - 78.6 ps
-     - 52.5 ps
-     - 35.6 ps
+     - 252.6 ps
+     - 77.3 ps
+     - 51.4 ps
+     - 34.8 ps
    * - ``res_valid``, ``res_data``
      - output
      - 0 / 400 ps
      - 0 / 400 ps
-     - 308.7 ps
-     - 73.6 ps
-     - 50.2 ps
+     - 308.1 ps
+     - 73.8 ps
+     - 50.1 ps
      - 35.1 ps
    * - ``scan_in``
      - input
      - 0 / 266.6 ps
      - 0 / 3 ns
-     - 403.7 ps
-     - 39.2 ps
-     - 20.6 ps
-     - 10.4 ps
+     - 406.5 ps
+     - 40.9 ps
+     - 21.9 ps
+     - 11.2 ps
    * - ``scan_out``
      - output
      - 0 / 266.6 ps
      - 0 / 3 ns
-     - 438.6 ps
-     - 83.3 ps
-     - 57.8 ps
-     - 41.3 ps
+     - 439.5 ps
+     - 84.0 ps
+     - 58.2 ps
+     - 41.6 ps
    * - ``rst_n``
      - input
      - 888.8 ps, no hold
      - 10 ns, no hold
-     - 573.8 ps
+     - 574.0 ps
      -
      -
      -
 
 The scan ports take 30% of the period in each mode, which keeps them
-timed in ``func``. In ``shift`` the scan ports have 6,781.5 ps of setup
-slack at ``scan_in`` and 6,816.4 ps at ``scan_out`` at SS, and every
-hold slack equals that of ``func`` (signoff-06). ``scan_en`` has
+timed in ``func``. In ``shift`` the scan ports have 6,784.4 ps of setup
+slack at ``scan_in`` and 6,817.4 ps at ``scan_out`` at SS, and every
+hold slack equals that of ``func`` (signoff-09). ``scan_en`` has
 the scan budget in the SDC, but it is held constant by case analysis in
 both modes. Its change between shift and capture is therefore not timed
 in the block, and the top must time it.
@@ -510,19 +536,17 @@ in the block, and the top must time it.
 6.3 Margins at the Top
 ----------------------
 
-The sign-off closing notes for ASAP7 report that flat timing at a top
-level read hold inside a block 4 to 6 ps worse than timing the block
-alone. The block's worst internal hold slack is 3.3 ps at FF
-(section 6.1), and the acquisition inputs have 8.6 ps at FF, so that
-margin is not fully covered inside the block. The top must therefore
-keep the following margins:
+A top's flat timing reads hold inside a block 4 to 6 ps worse than
+timing the block alone. The block therefore closes hold to at least
++6 ps at SS, TT and FF at every internal endpoint and at every input
+port with the budgets' minimum input delay of 0 ps (section 6.1), and
+the neighbours need to give no more than the budgets of section 6.2.
+The top must keep the following margins:
 
-- Hold across the boundary and inside the block is timed flat, with
-  the block's netlist and SPEF, at least once at FF and SS.
-- The neighbours hold their data to the block for the 6 ps of
-  section 6.2, instead of the 0 ps of the budgets.
+- Hold across the boundary is timed at the top, with the block's views
+  or with its netlist and SPEF, at least at FF and SS.
 - The packetizer's path across the channel meets the 485 ps budget of
-  ``res_ready`` in full, because the block has only 60.0 ps of setup
+  ``res_ready`` in full, because the block has only 67.7 ps of setup
   slack at SS on that port.
 - Where the top times the block with the Liberty views, it reads each
   corner's late view with ``read_liberty -max`` and its early view with
@@ -539,14 +563,14 @@ keep the following margins:
 The stall and broadcast registers (``gap_freeze``, ``ready_freeze`` and
 the ``bcast_`` registers) start a path group of their own,
 ``stall_broadcast``, which fans out to every lane and macro. Its worst
-slacks are listed below (route-05, own path group report on the final
+slacks are listed below (route-07, own path group report on the final
 database and its SPEF).
 
 ======  =========  =========  =========
 Corner  Setup      Hold       Endpoints
 ======  =========  =========  =========
-SS      +23.3 ps   +18.5 ps   1,577
-FF      +404.1 ps  +5.3 ps    1,577
+SS      +19.2 ps   +29.4 ps   1,577
+FF      +401.7 ps  +9.0 ps    1,577
 ======  =========  =========  =========
 
 No port is in this group, and it asks nothing of the top. Its
@@ -565,39 +589,32 @@ cannot be read at the top without them. The hand-off SDCs,
 ``cumbia_pre_<mode>_<corner>.sdc`` for each mode and corner, are the
 sign-off SDCs as they ran, with the reference register's early and late
 arrival at that corner, derated, written into every port delay as a
-number. The references are listed below (route-05).
+number. The references are listed below (route-07).
 
 ======  ======  ==================================================  ==========  ==========
 Mode    Corner  Reference register                                  Early       Late
 ======  ======  ==================================================  ==========  ==========
-func    SS      ``u_config.queue_entry[81]_reg``                    231.184 ps  265.678 ps
-func    TT      ``g_lane[1].u_lane.value_history[2][22]_reg``       177.878 ps  206.141 ps
-func    FF      ``g_lane[1].u_lane.b_word[22]_reg``                 148.484 ps  171.515 ps
-shift   SS      ``u_sequencer.transform_cycles[4]_reg``             228.302 ps  262.567 ps
-shift   TT      ``u_config.longest_transform[14]_reg``              175.681 ps  201.677 ps
-shift   FF      ``u_pass.stage_data[145]_reg``                      145.658 ps  167.005 ps
+func    SS      ``u_pass.stage_data[81]_reg``                       231.207 ps  265.664 ps
+func    TT      ``g_lane[0].u_lane.negative_tap[17]_reg``           177.812 ps  205.988 ps
+func    FF      ``g_lane[0].u_lane.lane_tap[13]_reg``               148.293 ps  171.327 ps
+shift   SS      ``u_pass.stage_data[81]_reg``                       231.207 ps  265.664 ps
+shift   TT      ``g_lane[0].u_lane.negative_tap[17]_reg``           177.812 ps  205.988 ps
+shift   FF      ``g_lane[0].u_lane.lane_tap[13]_reg``               148.293 ps  171.327 ps
 ======  ======  ==================================================  ==========  ==========
 
 At SS in ``func``, for example, the acquisition inputs get a maximum
-input delay of 620.678 ps (355 + 265.678) and a minimum of 231.184 ps
+input delay of 620.664 ps (355 + 265.664) and a minimum of 231.207 ps
 from the edge at the ``clk`` port. A top that times the block with the
 views and these SDCs therefore counts the budgets from the same point
 as the sign-off did.
 
-Note that in ``shift`` the hand-off SDCs take the reference that the
-constraints find in OpenROAD with ``scan_en`` held high, while the
-sign-off command timed ``shift`` from the same reference as ``func``.
-The early arrival of the shift reference is 2.9 ps earlier at SS,
-2.2 ps at TT and 2.8 ps at FF. The hand-off SDCs of ``shift``
-therefore read that much less hold slack at the acquisition inputs and
-``res_ready``, and that much more at the pass-through and result
-outputs, than section 6.2 gives. The scan ports, whose paths change
-with ``scan_en`` held high, read more hold slack still, at SS 20.7 ps
-more at ``scan_in`` and 49.2 ps more at ``scan_out`` (route-05, views
-check). The top must take the smaller of the two figures. The
-``stall_broadcast`` group is copied into the hand-off SDCs with its
-registers by name, so they too need the block's netlist wherever that
-group is read.
+In ``shift`` the reference register is the one of ``func``, since
+every clock gate passes the clock while ``scan_en`` is high. The
+hand-off SDCs give every port path that the sign-off run lists, in both
+modes and at every corner, the sign-off's slack within 0.01 ps
+(section 9). The ``stall_broadcast`` group is copied into the hand-off
+SDCs with its registers by name, so they too need the block's netlist
+wherever that group is read.
 
 7 Scan
 ======
@@ -609,7 +626,7 @@ each chain runs through four stripes of its band, east and west in
 turn, so that it starts and ends near the west edge (specification,
 section 13.4). The 72 spare flops are in no chain (section 8). The
 chains are listed below with their end flops and wire length from the
-flow's chain report, and the polarity at ``scan_out`` (route-05).
+flow's chain report, and the polarity at ``scan_out`` (route-07).
 
 .. list-table::
    :header-rows: 1
@@ -676,17 +693,21 @@ every flop. A chain of odd length delivers its data inverted at
 simulation of the final netlist traced all 6,788 chained flops into the
 eight chains, found none of the 72 spare flops in a chain, and compared
 2,052 bits at ``scan_out`` over 1,105 shift cycles with no mismatch
-(route-05). It runs at logic level without delays, so capture cycles
+(route-07). It runs at logic level without delays, so capture cycles
 are not simulated and shift timing rests on the sign-off's ``shift``
 mode.
 
-No scan-chain description is handed off beyond the netlist. The views
-of section 9 are all that ``make handoff`` writes, and they carry no DEF
-``SCANCHAINS`` section and no list of the chain order. The flow's chain
-report, from which the table above is taken, gives each chain's flop
-count, length and end flops but not its order, and it is not among the
-views. The order within each chain must be traced in the netlist, from
-each flop's ``QN`` to the next flop's ``SI``.
+The chains are handed off as ``cumbia_pre.scandef``, a DEF file with a
+``SCANCHAINS`` section that the flow writes from the final database.
+Each chain starts at ``PIN scan_in[i]``, lists its flops in shift order
+as ``ORDERED`` with ``( IN SI ) ( OUT QN )``, and stops at
+``PIN scan_out[i]``, in a partition of its own. Comment lines give the
+number of inversions from ``scan_in`` to ``scan_out`` and the polarity
+of each chain, and the scan enable. The chains were stitched by place
+after the clock tree, and hold was repaired on that order, so a top
+must keep the order and may not move flops between chains. The scan
+simulation traced each chain in the final netlist and found it equal
+to the description in ports, order and inversions.
 
 Shift runs in the ``shift`` mode, with ``scan_en`` high and a 10 ns
 period. The longest chain takes 849 shift cycles, 8.49 us at 100 MHz.
@@ -724,9 +745,10 @@ control patches and 4 flops. The mix of gates is given in the
 specification, section 13.6.
 
 The clusters are listed below with the mean position of their cells
-from the south-west corner in R0, in the final database (route-05).
-Legalization after placement moved 77 of the 506 cells of the clusters,
-tie cells included, by at most 2.4 um.
+from the south-west corner in R0, in the final database (route-07).
+Every spare cell is FIRM from the moment it is placed, and the spare
+check found all 506 cells of the clusters, tie cells included, at the
+positions of the placement stage's spare report.
 
 .. list-table::
    :header-rows: 1
@@ -752,14 +774,14 @@ tie cells included, by at most 2.4 um.
      - 3
    * - ``spare_lane0_2``
      - Lane 0
-     - 49.4 um
-     - 55.2 um
+     - 49.5 um
+     - 55.3 um
      - 19
      - 3
    * - ``spare_lane0_3``
      - Lane 0
-     - 74.2 um
-     - 21.6 um
+     - 74.5 um
+     - 22.0 um
      - 19
      - 3
    * - ``spare_lane0_4``
@@ -771,7 +793,7 @@ tie cells included, by at most 2.4 um.
    * - ``spare_lane0_5``
      - Lane 0
      - 115.2 um
-     - 25.8 um
+     - 25.7 um
      - 19
      - 3
    * - ``spare_lane0_6``
@@ -812,8 +834,8 @@ tie cells included, by at most 2.4 um.
      - 3
    * - ``spare_lane1_4``
      - Lane 1
-     - 74.9 um
-     - 103.2 um
+     - 74.8 um
+     - 103.1 um
      - 19
      - 3
    * - ``spare_lane1_5``
@@ -837,7 +859,7 @@ tie cells included, by at most 2.4 um.
    * - ``spare_result_0``
      - Result
      - 97.7 um
-     - 68.2 um
+     - 68.3 um
      - 18
      - 4
    * - ``spare_result_1``
@@ -849,7 +871,7 @@ tie cells included, by at most 2.4 um.
    * - ``spare_result_2``
      - Result
      - 135.5 um
-     - 94.2 um
+     - 94.1 um
      - 18
      - 4
    * - ``spare_result_3``
@@ -896,9 +918,9 @@ follows:
 
 ``make handoff`` writes the views from the final database of a flow run
 and compares the timing views and hand-off SDCs with flat timing. For
-route-05 the views were built from its final database and a SPEF
+route-07 the views were built from its final database and a SPEF
 extracted from it with the flow's own extraction, and checked in the
-same way (route-05). Each view, what it was checked against and what
+same way (route-07). Each view, what it was checked against and what
 was not checked are listed below.
 
 .. list-table::
@@ -912,25 +934,27 @@ was not checked are listed below.
    * - ``cumbia_pre.gds``
      - The final GDS, with fill
      - Sign-off DRC (the kit's deck) and LVS, and the GDS against the
-       database (signoff-06)
+       database (signoff-09)
      - DRC outside the 42 of 208 windows that the deck drew, the 17
        rules that stock blocks break too, the macros' interiors (black
        boxes), and devices, which the kit's LVS does not extract
    * - ``cumbia_pre.lef``
-     - Abstract of the final database, with every layer obstructed
-     - Read by the views check, which builds a one-instance top from
-       its signal pins
-     - Pin access by a top router, the M9 supply pins under the M9
-       obstruction, and the pins against the GDS
+     - Abstract of the final database: M1 to M8 obstructed by the
+       block's shapes, each pin's own wire up to its first via as a pin
+       shape, the M9 straps as ``VDD`` and ``VSS`` pins
+     - Pin access by the detailed router on every signal pin, and a top
+       M9 grid on every supply strap, in a one-instance top in R0 and
+       MX
+     - A full top-level route, and the pins against the GDS
    * - ``cumbia_pre_SS.lib``, ``cumbia_pre_TT.lib``,
        ``cumbia_pre_FF.lib``
      - Late timing model of each corner from the final netlist and
        SPEF, in a session of its own, without a driving cell or
        derates, with ``scan_en`` free
      - Flat timing at each corner, on setup and hold of every port in
-       the 8 port groups, with the early views read beside them
-     - OCV, the ``func`` and ``shift`` modes apart, and the area and
-       supply pins (below)
+       the 8 port groups, with the early views read beside them; the
+       ``pg_pin`` groups, related supply pins and outline area
+     - OCV, and the ``func`` and ``shift`` modes apart
    * - ``cumbia_pre_SS_early.lib``, ``cumbia_pre_TT_early.lib``,
        ``cumbia_pre_FF_early.lib``
      - The late view of the corner, with each output's clock-to-output
@@ -941,17 +965,22 @@ was not checked are listed below.
    * - ``cumbia_pre_func_SS.sdc`` to ``cumbia_pre_shift_FF.sdc``
      - The sign-off SDCs of each mode as they ran at each corner, with
        the reference latency as numbers (section 6.5)
-     - The sign-off SDCs on the flat block, on setup and hold of every
-       port in the 8 port groups, at each corner and in each mode
+     - The sign-off run's own slack of every port path that it lists,
+       timed from the same start to the same end, at each corner and
+       in each mode
      - Reading at the top without the block's netlist, which the
        ``stall_broadcast`` group needs
    * - ``cumbia_pre.v``
      - The final netlist
      - Equivalence with the synthesized netlist and the RTL, with every
        compare point proved, and the testbench runs on the netlist
-       (signoff-06)
+       (signoff-09)
      - Equivalence with ``scan_en`` high and at ``scan_out``, capture
        cycles, and timing in simulation
+   * - ``cumbia_pre.scandef``
+     - The chains traced in the final database (section 7)
+     - The chains traced in the final netlist by the scan simulation
+     - Use by a test tool
    * - ``cumbia_pre.spef``
      - Extraction of the final database, one set of RC rules for every
        corner
@@ -960,31 +989,41 @@ was not checked are listed below.
 
 The views check compares the setup and hold slack of every port of
 the 8 port groups (acquisition, result ready, reset, scan enable, scan
-input, pass-through, result and scan output) at SS, TT and FF, each
-side against its reference, with a tolerance of 3 ps. A row that
+input, pass-through, result and scan output) at SS, TT and FF with flat
+timing, and each hand-off SDC with the sign-off run's figures on every
+port path that the sign-off lists, with a tolerance of 3 ps. A row that
 neither side times (the hold of ``rst_n``, and ``scan_en``, which the
-sign-off SDCs hold constant) counts as not timed. Its results for
-route-05 are listed below.
+sign-off SDCs hold constant) counts as not timed. Its results are
+listed below (route-07).
 
-======================================  =========================  ===========================
-Comparison                              Largest difference         Result
-======================================  =========================  ===========================
-Views against flat timing               0.39 ps, on output ports   Pass, 48 of 48 rows
-Hand-off SDCs against sign-off SDCs     0.01 ps                    Pass, 78 rows, 18 not timed
-======================================  =========================  ===========================
+===============================================  ========================  ======================================
+Comparison                                       Largest difference        Result
+===============================================  ========================  ======================================
+Views against flat timing                        0.39 ps, on output ports  Pass, 48 of 48 rows
+Hand-off SDCs against the sign-off's port paths  0.01 ps                   Pass, 2,992 port paths in 78 rows,
+                                                                           18 rows not timed
+Abstract and Liberty views, physical                                       Pass, 207 of 207 pins with access in
+                                                                           R0 and in MX, 23 of 23 straps joined
+                                                                           in both, 6 of 6 Liberty views
+===============================================  ========================  ======================================
 
-The input rows of the views agree with flat timing exactly, and every
-difference lies on the outputs' clock-to-output. A planted fault, with
-the SS early view replaced by a copy of the late view, failed the check
-on the hold rows of the three output groups, which read 14.0 to 17.2 ps
-more hold slack than flat timing (route-03). A top that read only the
+The input rows of the views agree with flat timing within 0.01 ps, and
+every larger difference lies on the outputs' clock-to-output. A planted
+fault, with the SS early view replaced by a copy of the late view, fails
+the check on the hold rows of the three output groups. A top that read only the
 late views would see that much hold slack too many on the outputs.
+Another, with the scan inputs of the shift SDC at SS held 20.7 ps
+later, fails on the scan input rows, and release 1.0's shift SDCs fail
+on every setup row of ``shift`` (run handoff-01).
 
-The Liberty views have two further limits. They list ``VDD`` and
-``VSS`` as ordinary input pins, without ``pg_pin`` groups, and they
-give an area of 10,335.2 um\ :sup:`2`, close to the area of the cells
-and macros, and not the outline area of 18,129.5 um\ :sup:`2`. A top must take
-the outline from the LEF.
+The physical part of the check places the abstract in a one-instance
+top with 8.64 um of margin, in R0 and in MX, and fails on any signal
+pin without an access point, on an obstruction over a pin, on a supply
+strap that no top strap of its own net touches or that one of the other
+net touches, and on a Liberty view without the ``pg_pin`` groups, the
+related supply pins or the outline area. Three planted faults (an
+obstruction over ``clk``, release 1.0's M9 obstruction over the straps,
+and the old area in the SS view) fail it.
 
 The macro has one typical Liberty view, which the sign-off derates by
 10% at every corner. The figures that rest on it are estimates: the

@@ -926,9 +926,9 @@ The main ranges follow from 10-bit samples and N up to 256.
 - Setup: the ECO repairs setup to 10 ps at SS, which keeps the result
   unit's residual paths, with up to 59 ps of clock skew against them,
   above +6.8 ps (run eco-04).
-- Cells: 43,968 at synthesis and 46,911 after the clock tree, hold
-  repair, the spare cells and the ECO (plus 2,732 taps), against the
-  planned 48,000 (run route-05). The block holds 6,788 flops, all with
+- Cells: 43,964 and the 4 macros at synthesis, and 47,116 after the
+  clock tree, hold repair, the spare cells and the ECO (plus 2,732
+  taps), against the planned 48,000 (run route-07). The block holds 6,788 flops, all with
   scan twins, 72 spare flops, and 29 clock gates in the RTL (12 a lane,
   2 in the sequencer, 3 in the result unit), split into 51 in the
   layout.

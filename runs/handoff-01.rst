@@ -66,3 +66,46 @@ again with the corrected Liberty, agree with the sign-off within
 A planted fault (``check-views-fault-shift``) moves the minimum input
 delay of the scan inputs in the shift SDC at SS by 20.7 ps and must
 fail the check.
+
+Physical views on route-07
+--------------------------
+
+The physical part of the views check places the abstract in a
+one-instance top in R0 and in MX and runs the detailed router's pin
+access, draws a top grid on M9 over the block's straps, and reads the
+Liberty views. On route-06's layout the first abstract, with each
+pin's own wire trimmed at the pin and the keep-out boxes written as
+obstructions, left pins without an access point (DRT-0073), 44 in R0
+and 79 in MX before the runs were stopped. With the keep-out boxes
+left out of the abstract and each pin's own wire up to its first via
+made part of the pin, the check gives the following.
+
+::
+
+    orientation   pins  with access  on track  without access
+    R0             207          207       207  -
+    MX             207          207       105  -
+    R0          VDD       11      11                  0
+    R0          VSS       12      12                  0
+    cumbia_pre_SS.lib          18129.4718   0.63        2   207      207  pass
+    VIEWS PHYSICAL PASS
+
+In MX only the M4 pins can lie on the kit's tracks, since the M4 and
+M6 track offsets do not mirror alike.
+
+A trial outside the check routed every pin of the abstract to a top
+pin on the die edge with the detailed router. The markers it left are
+listed below.
+
+==========================================  ===========  ===========
+Abstract                                    R0           MX
+==========================================  ===========  ===========
+Release 1.0 (whole layers obstructed)       381 (M6)     aborted
+Own wire cut at the keep-out (route-06)     392          194 to 202
+Own wire up to its first via (route-07)     0            0
+==========================================  ===========  ===========
+
+With the wire cut at the keep-out, the end of the remaining obstruction
+abutted the pin and the router took it for another net's line end
+(LEF58 end-of-line keep-out). The route-07 row is the handed-off
+abstract, byte for byte. The trial is not a make target.

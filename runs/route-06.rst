@@ -14,15 +14,15 @@ The keep-outs lie in the 2.70 um margin between the die edge and the
 core, so placement came out as in route-05 (placement WNS -31.4 ps,
 the same cells). The table compares global route.
 
-=========================  ============  ============
-Figure                     route-05      route-06
-=========================  ============  ============
-Overflow                   0             0
-Global-route wire          333,579 um    333,857 um
-Worst setup, SS            0.0 ps        -3.4 ps
-Hold buffers, tree stage   1,009         1,130
-Hold buffers, global route 35            53
-=========================  ============  ============
+============================  ============  ============
+Figure                        route-05      route-06
+============================  ============  ============
+Overflow                      0             0
+Global-route wire             333,579 um    333,857 um
+Worst setup, SS               0.0 ps        -3.4 ps
+Hold buffers, tree stage      1,009         1,130
+Hold buffers, global route    35            53
+============================  ============  ============
 
 The setup miss at global route is on a result-unit energy path, from
 ``u_result.g_capture[0].g_present.square[0]_reg`` to

@@ -43,3 +43,15 @@ route-05,2,route,,,,0,0,10393,46911,62.1,2674,route-05.rst
 signoff-06,2,signoff,6.8,0.0,3.3,0,0,10393,46911,62.1,792,route-05.rst
 signoff-07,2,release,6.8,0.0,3.3,0,0,10393,46911,62.1,892,route-05.rst
 checks-04,2,checks,,,,,,,,,724,checks-04.rst
+hold-01,2,timing,,,3.3,,,,,,,hold-01.rst
+handoff-01,2,views,,,,,,,,,,handoff-01.rst
+repeat-01,2,place,,,,,,,,,,repeat-01.rst
+route-06g,2,global route,-3.4,-3.4,0.0,0,,,,,111,route-06.rst
+route-06,2,route,,,,0,0,10413,47109,62.3,3345,route-06.rst
+signoff-08,2,signoff,4.5,0.0,9.0,0,0,10413,47109,62.3,924,route-06.rst
+eco-04,2,eco,11.6,0.0,9.0,,0,,,,,eco-04.rst
+route-07g,2,global route,-3.4,-3.4,0.0,0,,,,,86,route-07.rst
+route-07,2,route,,,,0,0,10414,47116,62.3,3297,route-07.rst
+signoff-09,2,signoff,12.3,0.0,8.9,0,0,10414,47116,62.3,771,route-07.rst
+signoff-10,2,release,12.3,0.0,8.9,0,0,10414,47116,62.3,,route-07.rst
+checks-05,2,checks,,,,,,,,,1085,checks-05.rst
