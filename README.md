@@ -94,9 +94,11 @@ changed.
 | Scan | full scan, 8 chains | 6,788 SDFH flops in chains of 848 or 849, each flushed in simulation and equal to the handed-off description; 72 spare flops outside the chains | |
 
 Hold inside the block is at least +8.9 ps at every corner, and the
-worst input port hold is +11.2 ps at FF, on the scan inputs (+19.0 ps on the acquisition inputs, against +8.6 ps in route-05). Setup at SS is least on the result
-unit's energy accumulation, from `u_result.g_energy[0].g_present.low[2]_reg`
-to `u_result.g_energy[0].g_present.low[23]_reg`.
+worst input port hold is +11.2 ps at FF, on the scan inputs (+19.0 ps
+on the acquisition inputs, against +8.6 ps in route-05). Setup at SS is
+least on the result unit's energy accumulation, from
+`u_result.g_energy[0].g_present.low[2]_reg` to
+`u_result.g_energy[0].g_present.low[23]_reg`.
 
 ### Rebuilds
 
@@ -120,8 +122,13 @@ the same build, so this does not affect it.
 Nothing is open in `signoff/pending`. The following stand beside the
 sign-off:
 
-- Hold at FF rests partly on the macro's typical-only timing model,
-  at the macro pins.
+- Timing at the macro pins rests on the macro's typical-only model,
+  which the sign-off derates by 10%.
+- The ECO's setup margin of 10 ps was set from one trial (run eco-04).
+- No planted fault puts the layout's keep-out boxes back into the
+  abstract, and the abstract writer recognises them by their exact
+  size. A trial with them in left 79 pins without an access point in
+  MX, so the check would fail on it.
 - The worst input slew is 275.1 ps of the 320 ps limit at SS, on the
   enable pin of a split sequencer clock gate, whose enable net drives
   five gates.
