@@ -63,7 +63,55 @@ for number, (name, color) in enumerate(colors.items(), start=1):
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 
+# ----------------------------------------------------------------------
+# Changes against a base
+# ----------------------------------------------------------------------
+
+# A metal-only change is drawn over the units: its used spare cells as
+# outlined squares and the segments of its rerouted nets as thin lines,
+# with a legend row below the die.
+bottom = die[1] - 2
+if "used_spares" in data:
+    pixel = (die[2] - die[0] + 4) / width
+    row = 16 * pixel
+    bottom -= row
+
+    # One cell is smaller than a pixel, so each mark is six pixels wide.
+    half = 3 * pixel
+    spare_layer = layout.layer(30, 0)
+    for box in data["used_spares"].values():
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        top.shapes(spare_layer).insert(db.DBox(x - half, y - half, x + half, y + half))
+
+    net_layer = layout.layer(31, 0)
+    for lines in data["rerouted_nets"].values():
+        for line in lines:
+            top.shapes(net_layer).insert(db.DEdge(*line))
+
+    legend = layout.layer(32, 0)
+    y = die[1] - 2 - row / 2
+    x = die[0] + 4 * pixel
+    top.shapes(spare_layer).insert(db.DBox(x, y - half, x + 2 * half, y + half))
+    text = db.DText(f"used spare cells ({len(data['used_spares'])})", db.DTrans(db.DVector(x + 10 * pixel, y)))
+    text.valign = db.VAlign.VAlignCenter
+    top.shapes(legend).insert(text)
+    x = die[0] + (die[2] - die[0]) / 2
+    top.shapes(net_layer).insert(db.DEdge(x, y, x + 12 * pixel, y))
+    text = db.DText(f"rerouted nets ({len(data['rerouted_nets'])})", db.DTrans(db.DVector(x + 16 * pixel, y)))
+    text.valign = db.VAlign.VAlignCenter
+    top.shapes(legend).insert(text)
+
+    for number, color, line_width in ((31, 0x000000, 1), (30, 0xff00ff, 2), (32, 0x000000, 1)):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{number}/0@1"
+        properties.frame_color = color
+        properties.fill_color = color
+        properties.dither_pattern = 1
+        properties.width = line_width
+        view.insert_layer(view.end_layers(), properties)
+
 view.max_hier()
-view.zoom_box(db.DBox(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
-view.save_image(png_path, width, int(width * (die[3] - die[1] + 4) / (die[2] - die[0] + 4)))
+view.zoom_box(db.DBox(die[0] - 2, bottom, die[2] + 2, die[3] + 2))
+view.save_image(png_path, width, int(width * (die[3] - bottom + 2) / (die[2] - die[0] + 4)))
 print(f"wrote {png_path}")

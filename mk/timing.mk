@@ -72,3 +72,32 @@ $(STALL_RUNS): stall-broadcast-%: $(REPORT_ODB) $(REPORT_SPEF)
 
 report-stall: $(STALL_RUNS)
 	@cat $(foreach corner,$(STALL_CORNERS),$(REPORTS)/stall_broadcast_$(corner).txt)
+
+# ----------------------------------------------------------------------
+# Clock driver
+# ----------------------------------------------------------------------
+
+DRIVER_RUNS := $(addprefix clock-driver-,$(REPORT_CORNERS))
+
+.PHONY: report-clock-driver $(DRIVER_RUNS)
+
+$(DRIVER_RUNS): clock-driver-%: $(REPORT_ODB) $(REPORT_SPEF)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(REPORTS)/clock_driver_$*.rpt
+	@echo "clock_driver_$*: $(REPORT_ODB)"
+	@$(call report_env,$*,$(REPORTS)) $(OPENROAD_REPORT) checks/clock_driver.tcl > $(LOGS)/clock_driver_$*.log 2>&1 || true
+
+# Every corner's report must end in its verdict. The figures of the
+# corners that got there are listed in one table.
+report-clock-driver: $(DRIVER_RUNS)
+	@status=0; \
+	for corner in $(REPORT_CORNERS); do \
+	  report=$(REPORTS)/clock_driver_$$corner.rpt; \
+	  verdict=$$(tail -n 1 $$report 2>/dev/null || true); \
+	  echo "$$report: $${verdict:-no verdict}"; \
+	  grep '^fail:' $$report 2>/dev/null || true; \
+	  [ "$$verdict" = "CLOCK DRIVER DONE" ] || status=1; \
+	done; \
+	awk 'FNR == 1 {header = 0} /^Corner / {header = 1; if (!shown++) print; next} header && NF {print; header = 0}' \
+	  $(foreach corner,$(REPORT_CORNERS),$(REPORTS)/clock_driver_$(corner).rpt) 2>/dev/null || true; \
+	exit $$status
