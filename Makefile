@@ -176,28 +176,40 @@ MACRO_LEF    := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 # KLayout reads the layer map's LEF paths from the DEF's folder. A DEF
 # streamed with paths from anywhere else loses its vias with only a
 # warning, so the run-time copy counts them from $(FLOW_OUT).
+define layer_map
+	$(call run,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF) \
+	  --reference-dir $(1),$(2))
+endef
+
 $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	$(call run,python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEF) \
-	  --reference-dir $(FLOW_OUT),6_5_layer_map)
+	$(call layer_map,$(FLOW_OUT),6_5_layer_map)
 
 # The macro has a LEF abstract and no layout, so its cell stays empty.
-$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt
+define stream_gds
 	$(call run,env GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=cumbia_pre \
-	  -rd in_def=$(FLOW_OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py,6_6_gds)
+	  -rd in_def=$(1)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py,$(2))
+endef
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt
+	$(call stream_gds,$(FLOW_OUT),6_6_gds)
 
 # ----------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------
 
-PICTURE_ODB ?= $(FLOW_OUT)/4_place.odb
+PICTURE_ODB  ?= $(FLOW_OUT)/4_place.odb
+PICTURE_PNG  ?= doc/layout.png
+PICTURE_BASE ?=
 
+# With PICTURE_BASE set, the used spares and rerouted nets of a
+# metal-only change against that database are drawn over the units.
 .PHONY: picture
-picture: $(PICTURE_ODB)
-	$(call run,$(OPENROAD_PYTHON) flow/layout_boxes.py $(PICTURE_ODB) $(FLOW_OUT)/layout_boxes.json,picture_boxes)
-	$(call run,$${PYTHON_EXE:-python3} flow/layout_picture.py $(FLOW_OUT)/layout_boxes.json doc/layout.png 480,picture)
+picture: $(PICTURE_ODB) $(PICTURE_BASE)
+	$(call run,$(OPENROAD_PYTHON) flow/layout_boxes.py $(PICTURE_ODB) $(FLOW_OUT)/layout_boxes.json$(if $(PICTURE_BASE), --base $(PICTURE_BASE)),picture_boxes)
+	$(call run,$${PYTHON_EXE:-python3} flow/layout_picture.py $(FLOW_OUT)/layout_boxes.json $(PICTURE_PNG) 480,picture)
 
 FORCE:
 
@@ -207,8 +219,14 @@ FORCE:
 
 .PHONY: check-floorplan check-flow check-faults ci-flow
 
-check-floorplan: $(FLOW_OUT)/4_place.odb
-	$(call run,$(OPENROAD_PYTHON) checks/floorplan_check.py $(FLOW_OUT)/4_place.odb $(FLOW_OUT)/2_floorplan.odb,check_floorplan)
+# The placed design, and the floorplan whose sizing it is held to
+FLOORPLAN_CHECK_ODB   ?= $(FLOW_OUT)/4_place.odb
+FLOORPLAN_CHECK_START ?= $(FLOW_OUT)/2_floorplan.odb
+FLOORPLAN_CHECK_FLAGS ?=
+
+check-floorplan: $(FLOORPLAN_CHECK_ODB)
+	$(call run,$(OPENROAD_PYTHON) checks/floorplan_check.py $(FLOORPLAN_CHECK_ODB) $(FLOORPLAN_CHECK_START) \
+	  $(FLOORPLAN_CHECK_FLAGS),check_floorplan)
 
 check-flow: $(FLOW_OUT)/4_place.odb
 	$(call run,env CHECK_ODB=$(FLOW_OUT)/4_place.odb CHECK_SDC=constraints/flow.sdc $(OPENROAD) checks/flow_gate.tcl,check_flow)
@@ -219,11 +237,13 @@ check-faults: $(FLOW_OUT)/4_place.odb
 # Spares of the final layout where the spare report lists them, FIRM.
 # The fault moves one by a site and must fail.
 .PHONY: check-spares check-spares-fault
+SPARES_ODB ?= $(FLOW_OUT)/6_final.odb
+
 check-spares:
-	$(OPENROAD_PYTHON) checks/spare_positions.py $(FLOW_OUT)/6_final.odb $(REPORTS)/4_4_spares.txt
+	$(OPENROAD_PYTHON) checks/spare_positions.py $(SPARES_ODB) $(REPORTS)/4_4_spares.txt
 
 check-spares-fault:
-	! $(OPENROAD_PYTHON) checks/spare_positions.py $(FLOW_OUT)/6_final.odb $(REPORTS)/4_4_spares.txt --move
+	! $(OPENROAD_PYTHON) checks/spare_positions.py $(SPARES_ODB) $(REPORTS)/4_4_spares.txt --move
 
 # The gate checks constraints, macros, pins and supply, which do not
 # depend on timing-driven placement, so it places without it.
@@ -249,25 +269,33 @@ signoff-bench:
 signoff-early: $(FLOW_OUT)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_place.odb
 
-# The whole flow from RTL to GDS, every check of the sign-off in both
-# modes and at all corners, then the hand-off views, the project's own
-# checks, which read the scan description among the views, and the
-# views' check against the sign-off's figures
-signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds
+# The frozen design from RTL to GDS with every check of its sign-off,
+# then the release 1.2 ECO on route-07's database with its own sign-off,
+# the hand-off views, the own checks and the views checks (mk/eco.mk)
+.PHONY: frozen-signoff frozen-handoff
+signoff: frozen-signoff eco-signoff
+
+frozen-signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# Release 1.1's views, own checks and views checks on the frozen design
+frozen-handoff:
 	$(MAKE) views
 	$(MAKE) own-checks handoff
 
 # The release compares its figures with the record, so it follows a
-# recorded sign-off run of the same build.
+# recorded sign-off run of the same build. The own checks' faults run
+# on the ECO's layout.
 .PHONY: release
 release: SIGNOFF_ARGS = --record
 release: signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/eco_release
+	$(MAKE) eco-own-faults
 
 .PHONY: own-checks own-faults handoff
 
-own-checks: check-floorplan check-reset-x check-scan check-spares check-clocks report-stall
+own-checks: check-floorplan check-reset-x check-scan check-spares check-clocks report-stall report-clock-driver
 
 # Each own check on a planted bad input, where it must fail
 own-faults: check-faults check-reset-x-fault check-scan-fault check-spares-fault check-clocks-fault \
@@ -277,7 +305,7 @@ handoff: views
 	$(MAKE) check-views check-views-physical
 
 ci: TIMING_DRIVEN = 0
-ci: model-test check-reset-x signoff-bench ci-flow signoff-early
+ci: model-test check-reset-x signoff-bench ci-flow signoff-early eco-ci
 
 # ----------------------------------------------------------------------
 # Model, vectors and local bench
@@ -329,11 +357,13 @@ check-reset-x: $(XCHECK_OUT)/fakeram_256x64.v
 
 # The same check on a copy of the RTL whose res_valid has lost its
 # reset: it must fail.
+XCHECK_FAULT_SOURCE = $(filter %result_unit.sv,$(DESIGN_FILES))
+
 check-reset-x-fault: $(XCHECK_OUT)/fakeram_256x64.v
 	@mkdir -p $(XCHECK_OUT)/fault
-	python3 checks/reset_xcheck_fault.py rtl/result_unit.sv $(XCHECK_OUT)/fault/result_unit.sv
+	python3 checks/reset_xcheck_fault.py $(XCHECK_FAULT_SOURCE) $(XCHECK_OUT)/fault/result_unit.sv
 	iverilog -g2012 -gno-assertions -o $(XCHECK_OUT)/fault/xcheck -s reset_xcheck \
-	  $(subst rtl/result_unit.sv,$(XCHECK_OUT)/fault/result_unit.sv,$(DESIGN_FILES)) \
+	  $(patsubst $(XCHECK_FAULT_SOURCE),$(XCHECK_OUT)/fault/result_unit.sv,$(DESIGN_FILES)) \
 	  tb/models/icg_cell_model.v $(XCHECK_OUT)/fakeram_256x64.v checks/reset_xcheck.sv 2> $(XCHECK_OUT)/fault/build.log
 	vvp -n $(XCHECK_OUT)/fault/xcheck | tee $(XCHECK_OUT)/fault/run.log | tail -n 3
 	grep -q '^XCHECK FAIL' $(XCHECK_OUT)/fault/run.log

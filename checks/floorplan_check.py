@@ -14,9 +14,14 @@ from openroad import Design, Tech
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 from units import unit_map  # noqa: E402
 
+# A routed layout (--routed) carries fill, so its utilization is not
+# the placement's and that bound is left out.
+routed = "--routed" in sys.argv[1:]
+arguments = [argument for argument in sys.argv[1:] if argument != "--routed"]
+
 tech = Tech()
 design = Design(tech)
-design.readDb(sys.argv[1])
+design.readDb(arguments[0])
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 failures = []
@@ -73,10 +78,10 @@ def utilization(chip_block, twins=None):
 # each flop counted at its scan twin's size, and the macros, before taps. Rounding the
 # core to whole rows and sites moves that by less than half a point.
 target = float(setting("core_utilization"))
-if len(sys.argv) > 2:
+if len(arguments) > 1:
     twins = setting("scan_swap").split()
     twins = dict(zip(twins[0::2], twins[1::2]))
-    floorplan = odb.read_db(odb.dbDatabase.create(), sys.argv[2])
+    floorplan = odb.read_db(odb.dbDatabase.create(), arguments[1])
     start = utilization(floorplan.getChip().getBlock(), twins)
     check(abs(start - target) <= 0.005,
           f"utilization: floorplan sized for {100 * start:.2f}%, planned {100 * target:.0f}% within 0.5 points")
@@ -87,8 +92,9 @@ if len(sys.argv) > 2:
 # room that it was sized for.
 growth = 0.08
 placed = utilization(block)
-check(placed <= target + growth,
-      f"utilization: {100 * placed:.2f}% after placement, limit {100 * (target + growth):.0f}%")
+if not routed:
+    check(placed <= target + growth,
+          f"utilization: {100 * placed:.2f}% after placement, limit {100 * (target + growth):.0f}%")
 
 # ----------------------------------------------------------------------
 # Macros
@@ -297,8 +303,12 @@ check(slvt_share <= 0.35, f"cells: SLVT on {100 * slvt_share:.1f}% of cells, lim
 # ----------------------------------------------------------------------
 
 print(f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, ratio {die_ratio:.4f}")
-print(f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, utilization {100 * placed:.2f}% after placement")
-if len(sys.argv) > 2:
+if routed:
+    print(f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, {100 * placed:.2f}% with fill; "
+          "note: the placement's utilization bound is not judged on a routed layout")
+else:
+    print(f"core {core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um, utilization {100 * placed:.2f}% after placement")
+if len(arguments) > 1:
     print(f"floorplan sized for {100 * start:.2f}%")
 print(f"{len(lanes)} lanes, {flops} flops, {gates} clock gates, SLVT on {100 * slvt_share:.1f}% of cells")
 if spare_flops:
@@ -306,7 +316,7 @@ if spare_flops:
 for name in sorted(bands):
     if name in centroids:
         print(f"unit {name:<20} centroid ({centroids[name][0] / dbu:6.1f}, {centroids[name][1] / dbu:6.1f}) um")
-print("note: scan chains are not stitched yet and are not checked")
+print("note: the scan check traces the chains" if routed else "note: scan chains are not stitched yet and are not checked")
 for failure in failures:
     print(f"FAIL {failure}")
 print(f"floorplan check: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
