@@ -184,10 +184,22 @@ if {$part in $orientations} {
         [$inst findITerm $name] disconnect
     }
 
+    # A pin's shapes run up to its first via inside the block, where a top
+    # reaches them only through the approach, so only access points within
+    # the keep-out depth of the block's edge count. The router gives each
+    # point in the instance's own frame, from its lower-left corner.
+    set reach [expr {round($pin_keepout_depth * $dbu)}]
+    set box_width  [$inst_box getDX]
+    set box_height [$inst_box getDY]
     set points {}
     foreach point [$block getAccessPoints] {
         set mpin [$point getMPin]
-        if {$mpin ne "NULL" && [$point hasAccess]} {
+        if {$mpin eq "NULL" || ![$point hasAccess]} continue
+        lassign [$point getPoint] x y
+        if {$x < 0 || $x > $box_width || $y < 0 || $y > $box_height} {
+            error "views_physical.tcl: access point ($x, $y) of [[$mpin getMTerm] getName] outside the instance"
+        }
+        if {min($x, $box_width - $x, $y, $box_height - $y) <= $reach} {
             dict incr points [[$mpin getMTerm] getName]
         }
     }
@@ -521,7 +533,7 @@ foreach orientation $orientations {
         if {$name in [dict get $result unreached]} {
             lappend reasons "DRT-0073"
         } elseif {![llength $reasons]} {
-            lappend reasons "no access point"
+            lappend reasons "no access point within the keep-out"
         }
         lappend names "$name ([join $reasons {, }])"
     }

@@ -3,10 +3,18 @@
 # Pin shapes and obstructions of the abstract
 # ----------------------------------------------------------------------
 
+import os
 import re
 import sys
 
+import klayout.db as db
+
 raw_path, out_path, depth_text = sys.argv[1:4]
+
+# Only the planted fault of the physical views check sets this.
+fault = os.environ.get("ABSTRACT_FAULT", "")
+if fault not in ("", "keepout"):
+    sys.exit(f"abstract_lef.py: unknown ABSTRACT_FAULT {fault}")
 
 units = None
 size = None
@@ -32,7 +40,7 @@ with open(raw_path) as raw:
             elif len(words) == 3 and words[0] == "LAYER" and words[2] == ";":
                 layer = words[1]
             elif len(words) == 6 and words[0] == "RECT" and words[5] == ";":
-                obstructions.append((layer, [round(float(value) * units) for value in words[1:5]], line))
+                obstructions.append((layer, [round(float(value) * units) for value in words[1:5]]))
             else:
                 sys.exit(f"abstract_lef.py: {raw_path}:{number}: unexpected line in OBS: {text}")
             continue
@@ -159,17 +167,42 @@ reaches = [edge_zone(name, rect, own_wire_reach) for name, layer, rect in signal
 
 # The layout's keep-out boxes are routing blockages of the block, not
 # metal, and they fill the zone from the edge to the depth exactly. They
-# are left out, so that a top can reach each pin on its own layer and by
-# a via from the layers beside it.
+# are cut out of the merged obstructions, so that a top can reach each
+# pin on its own layer and by a via from the layers beside it.
 edge_zones = [zone for number, zone in enumerate(zones) if zone not in zones[:number]]
 edge_reaches = [zone for number, zone in enumerate(reaches) if zone not in reaches[:number]]
 keepouts = set()
 near_edge = {}
-for index, (layer, rect, line) in enumerate(obstructions):
+for index, (layer, rect) in enumerate(obstructions):
     if any(clip(rect, zone) and across(rect, zone) for zone in edge_zones):
         keepouts.add(index)
     elif any(clip(rect, zone) for zone in edge_reaches):
         near_edge.setdefault(layer, []).append(index)
+
+
+def spans(outer, inner, along):
+    return outer[along] <= inner[along] and inner[along + 2] <= outer[along + 2]
+
+
+# Each pin claims two boxes over it, on the layers beside its own, and two
+# beside it on its own layer within their span. A pin short of its boxes
+# or a box that no pin claims stops the writer, because a keep-out box
+# taken for metal would close the pin's approach.
+claimed = {}
+for (name, layer, rect), zone in zip(signal_shapes, zones):
+    along = 1 if zone[3] - zone[1] == height else 0
+    boxes = [(index, *obstructions[index]) for index in keepouts if overlaps(obstructions[index][1], zone)]
+    over = [index for index, box_layer, box in boxes if box_layer != layer and spans(box, rect, along)]
+    beside = [index for index, box_layer, box in boxes
+              if box_layer == layer and not overlaps(box, rect)
+              and any(spans(obstructions[other][1], box, along) for other in over)]
+    if len(over) != 2 or len(beside) != 2:
+        sys.exit(f"abstract_lef.py: pin {name} has {len(over)} keep-out boxes over it and {len(beside)} beside it")
+    for index in over + beside:
+        if claimed.setdefault(index, name) != name:
+            sys.exit(f"abstract_lef.py: one keep-out box claimed by pins {claimed[index]} and {name}")
+if len(claimed) != len(keepouts):
+    sys.exit(f"abstract_lef.py: {len(keepouts) - len(claimed)} keep-out boxes in front of no pin")
 
 # ----------------------------------------------------------------------
 # Own wire of each signal pin
@@ -200,42 +233,109 @@ for (name, layer, rect), zone in zip(signal_shapes, reaches):
     port_shapes.append([piece for number, piece in enumerate(pieces) if piece not in pieces[:number]])
 
 # ----------------------------------------------------------------------
-# Obstructions less the pins of their layer
+# Obstructions merged by layer
 # ----------------------------------------------------------------------
 
-# The M9 straps are pins, and what is left of a pin's own wire beyond the
-# keep-out abuts the pin, so every other obstruction that overlaps a pin
-# of its layer is cut around it.
-obs_lines = []
-current = None
-cut = 0
-removed = 0
-for index, (layer, rect, line) in enumerate(obstructions):
+# Each layer's obstruction is the union of the block's shapes less the
+# pins of the layer, the own wire moved into the pins and the keep-out
+# boxes. The M9 straps are pins, so M9 keeps no obstruction over them.
+shapes = {}
+holes = {}
+guards = {}
+boxes = {}
+for index, (layer, rect) in enumerate(obstructions):
+    if layer not in shapes:
+        shapes[layer] = db.Region()
+        holes[layer] = db.Region([db.Box(*hole) for hole in pins.get(layer, [])])
+        guards[layer] = db.Region([db.Box(*hole) for hole in pins.get(layer, [])])
+        boxes[layer] = db.Region()
     if index in keepouts:
-        continue
-    pieces = [rect]
-    if index in owners:
-        pieces = subtract(rect, owners[index][1])
-    holes = [hole for hole in pins.get(layer, []) if overlaps(rect, hole)]
-    if holes:
-        cut += 1
-        pieces = subtract_all(pieces, holes)
-    if not pieces:
-        removed += 1
-        continue
-    if layer != current:
-        obs_lines.append(f"    LAYER {layer} ;\n")
-        current = layer
-    if pieces == [rect]:
-        obs_lines.append(line)
+        boxes[layer].insert(db.Box(*rect))
+    if index in keepouts and not fault:
+        holes[layer].insert(db.Box(*rect))
     else:
-        obs_lines.extend(lef_rect(piece, 5) for piece in pieces)
+        shapes[layer].insert(db.Box(*rect))
+    if index in owners:
+        holes[layer].insert(db.Box(*clip(rect, owners[index][1])))
+        guards[layer].insert(db.Box(*clip(rect, owners[index][1])))
 
+# ----------------------------------------------------------------------
+# Closing of the routing layers
+# ----------------------------------------------------------------------
+
+# Each layer is sized up by its closing, merged and sized down again, so
+# that gaps narrower than twice the closing are filled. M1 to M4 become
+# blobs over eight pitches, and M5 to M7, over which a top may route,
+# are closed over four. The fill stays a pitch and a spacing clear of
+# each signal pin's shapes, own wire and keep-out boxes, on the pin's
+# layer and the layers beside it, so that a top's wire and via at the
+# pin see only the block's own shapes there.
+# Layer   pitch  spacing  closing (um)
+rules = {
+    "M1": (0.036, 0.018,   0.288),
+    "M2": (0.036, 0.018,   0.288),
+    "M3": (0.036, 0.018,   0.288),
+    "M4": (0.048, 0.024,   0.384),
+    "M5": (0.048, 0.024,   0.192),
+    "M6": (0.064, 0.032,   0.256),
+    "M7": (0.064, 0.032,   0.256),
+}
+stack = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+outline = db.Region(db.Box(0, 0, width, height))
+
+approaches = {}
+for number, (name, layer, rect) in enumerate(signal_shapes):
+    footprint = db.Region(db.Box(*rect))
+    footprint.insert([db.Box(*piece) for piece in port_shapes[number]])
+    footprint.insert([db.Box(*obstructions[index][1]) for index, owner in claimed.items() if owner == name])
+    level = stack.index(layer)
+    for neighbour in stack[max(level - 1, 0):level + 2]:
+        approaches.setdefault(neighbour, db.Region()).insert(footprint)
+
+for layer, (pitch, spacing, closing) in rules.items():
+    if layer not in shapes:
+        continue
+    grow = round(closing * units)
+    fill = shapes[layer].sized(grow).sized(-grow) & outline
+    if layer in approaches:
+        fill -= approaches[layer].sized(round((pitch + spacing) * units))
+    if not (fill & (guards[layer] + boxes[layer])).is_empty():
+        sys.exit(f"abstract_lef.py: closing of {layer} covers a pin or a keep-out box")
+    shapes[layer] = (fill + shapes[layer]).merged()
+
+# Each merged polygon is cut into horizontal or into vertical slabs,
+# whichever gives fewer rectangles.
+slabs = (db.Polygon.PO_htrapezoids, db.Polygon.PO_vtrapezoids)
+obs_lines = []
+written = 0
+written_layers = 0
+counts = []
+for layer, region in shapes.items():
+    rects = []
+    region = (region - holes[layer]).merged()
+    if not (region & guards[layer]).is_empty() or not (fault or (region & boxes[layer]).is_empty()):
+        sys.exit(f"abstract_lef.py: {layer} obstruction over a pin or a keep-out box")
+    for polygon in region.each():
+        pieces = [polygon] if polygon.is_box() else min((polygon.decompose_convex(slab) for slab in slabs), key=len)
+        for piece in pieces:
+            if not piece.is_box():
+                sys.exit(f"abstract_lef.py: {layer} obstruction at {piece.bbox()} is not rectangular")
+            box = piece.bbox()
+            rects.append((box.bottom, box.left, box.top, box.right))
+    if rects:
+        obs_lines.append(f"    LAYER {layer} ;\n")
+        obs_lines.extend(lef_rect([x1, y1, x2, y2], 5) for y1, x1, y2, x2 in sorted(rects))
+        written += len(rects)
+        written_layers += 1
+        counts.append(f"{layer} {len(rects)}")
+
+keepout_text = "with the pin keep-outs obstructed as a planted fault" if fault else "without the pin keep-outs"
 with open(out_path, "w") as out:
     out.write("# Abstract of cumbia_pre, generated from the final database by flow/views.tcl\n")
-    out.write("# and flow/abstract_lef.py. Obstructions are the block's own shapes, cut at the pins,\n")
-    out.write(f"# without the pin keep-outs, {lef_number(depth)} um deep. Each signal pin holds its own\n")
-    out.write(f"# wire on its layer up to {lef_number(own_wire_reach)} um from the edge.\n")
+    out.write("# and flow/abstract_lef.py. Obstructions are the block's own shapes merged by layer,\n")
+    out.write("# with the gaps of M1 to M7 closed clear of the pin approaches. They are\n")
+    out.write(f"# cut at the pins, {keepout_text}, {lef_number(depth)} um deep. Each signal\n")
+    out.write(f"# pin holds its own wire on its layer up to {lef_number(own_wire_reach)} um from the edge.\n")
     for kind, item in lines:
         if kind == "obs":
             out.writelines(obs_lines)
@@ -244,8 +344,10 @@ with open(out_path, "w") as out:
         else:
             out.write(item)
 
-wired = sum(1 for shapes in port_shapes if shapes)
-print(f"abstract_lef.py: {len(obstructions)} obstructions, {cut} overlap a pin, {removed} of them removed")
-print(f"abstract_lef.py: {len(keepouts)} keep-out boxes left out")
+wired = sum(1 for pieces in port_shapes if pieces)
+print(f"abstract_lef.py: {len(obstructions)} obstructions merged into {written} rectangles on {written_layers} layers")
+print(f"abstract_lef.py: {len(keepouts)} keep-out boxes of {len(set(claimed.values()))} signal pins "
+      f"{'obstructed as a planted fault' if fault else 'cut out'}")
 print(f"abstract_lef.py: own wire of {wired} of {len(signal_shapes)} signal pins, "
       f"{len(owners)} obstructions, moved into the pins as {sum(map(len, port_shapes))} shapes")
+print(f"abstract_lef.py: rectangles by layer, {', '.join(counts)}")

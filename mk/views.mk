@@ -213,9 +213,9 @@ define views_physical_fault_run
 endef
 
 .PHONY: check-views-physical-fault check-views-physical-fault-pin check-views-physical-fault-supply \
-  check-views-physical-fault-area
+  check-views-physical-fault-area check-views-physical-fault-keepout
 check-views-physical-fault: check-views-physical-fault-pin check-views-physical-fault-supply \
-  check-views-physical-fault-area
+  check-views-physical-fault-area check-views-physical-fault-keepout
 
 # An obstruction on its own layer over one signal pin
 check-views-physical-fault-pin:
@@ -241,4 +241,16 @@ check-views-physical-fault-area:
 	$(views_fault_copy)
 	rm $(VIEWS_FAULT)/cumbia_pre_SS.lib
 	sed 's/^\(\s*area : \).*/\110335.244;/' $(VIEWS_OUT)/cumbia_pre_SS.lib > $(VIEWS_FAULT)/cumbia_pre_SS.lib
+	$(views_physical_fault_run)
+
+# The abstract written again from the same database with the pin
+# keep-out boxes obstructed, as the writer gives them
+check-views-physical-fault-keepout:
+	$(views_fault_copy)
+	rm $(VIEWS_FAULT)/cumbia_pre.lef
+	env VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_FAULT) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=abstract \
+	  ABSTRACT_FAULT=keepout $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_FAULT)/abstract.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_FAULT)/abstract.log; exit 1; }
+	grep -q 'keep-out boxes of .* obstructed' $(VIEWS_FAULT)/abstract.log
+	! cmp -s $(VIEWS_OUT)/cumbia_pre.lef $(VIEWS_FAULT)/cumbia_pre.lef
 	$(views_physical_fault_run)
