@@ -149,3 +149,32 @@ requirements, and DR-21 to DR-23 from writing the specification.
      - Minor
      - The sum of y\ :sup:`2` is divided once per record: E\ :sub:`res` = 1024 Q - round(1024 Y / N), by a serial divider.
      - Model test 4. Every bench run, run 11 with N = 1.
+
+3 Release 1.2
+=============
+
+Release 1.2 clears the bit-error count on a write to ``STATUS``
+(specification, revision history). The change was worked through the
+same kind of cases, and the faults that a plainer form of it would have
+are listed below. The fix and its tests are in the release 1.2 patches
+of the specification, model and bench (``eco/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-24
+     - A clear taken from a register one cycle after the write packet zeroes a differing UI presented right after the packet, which stream order says must be counted.
+     - Serious
+     - The clear is decoded from the packet in the port registers and loads the count at the end of that cycle, as the ``LOCK_POLY`` clear does.
+     - Bench run 4 (differing UIs on both sides of the write, no gaps). Model test ``test_status_clear``.
+   * - DR-25
+     - A clear that reuses the ``LOCK_POLY`` write's restart zeroes the count but seeds the lock again, and abandons a record that is still folding.
+     - Serious
+     - The write clears the count alone. Lock state, position, records, shadows, counters and read-back queue stay as they were.
+     - Bench runs 4, 7 and 8. Model test ``test_status_clear_keeps_state``. Planted fault ``clear_restarts_lock`` of the ECO's sign-off.
