@@ -18,25 +18,31 @@ packetizer on its east edge. An instance is placed in R0 or MX, which
 keeps the acquisition edge on the west. MX reverses the order of the
 pins along both edges.
 
-This document describes release 1.1 of the block. Its figures come
-from run route-07 and from the whole sign-off of that run, signoff-09,
-and each names the run that produced it. Route-07 is the flow run from
-RTL to GDS whose final database is handed off. It was built by
-``make release`` at 8 threads, from a fresh clone of the repository
-and an empty build folder. The flow ran at commit 5563148. The clone
-was then pulled to commit 552b53e, which changed only the views, the
-checks and the records, so no stage was rebuilt, and ``make release``
-ran there. After the release run the clone was pulled to commit
-dba29b9, which changed only the abstract writer, and ``make handoff``
-wrote the views again and ran both views checks. The figures of
-route-07 come from the flow's own reports and from the project's own
-checks and view build on its final database. Run signoff-09 is the recorded whole sign-off of the
-same database by the sign-off command. It passed all 28 checks that
-apply to the block, with the verdict PASS. Run signoff-10 is the release
-run against that record, and it passed as well, with every recorded
-figure within its tolerance. The few figures that were not measured
-again on route-07 are those of route-03, an earlier flow run, and name
-that run.
+This document describes release 1.2 of the block. Release 1.2 is
+release 1.1 with one functional change, made as a metal-only ECO: a
+write to ``STATUS`` clears the bit-error count (specification, revision
+history). Its layout is route-07's final database, the layout of
+release 1.1, with six spare cells rewired and 16 nets routed again
+(run spare-02, section 10). Every cell, place, pin and supply strap is
+route-07's. Route-07 was built by ``make release`` at 8 threads from a
+fresh clone and an empty build folder, and signed off in runs
+signoff-09 and signoff-10.
+
+The figures of this document name the run that produced them. Release
+1.2's runs are spare-02 (the ECO on route-07's database), signoff-12
+(its recorded whole sign-off in the ECO's own configuration),
+signoff-14 (the release run against that record) and checks-06 (the
+project's own checks, views and views checks on the ECO's layout), all
+from one ``make release`` in a fresh clone with an empty build folder
+at 8 threads. Figures that name route-07 or signoff-09 are release
+1.1's. They hold for release 1.2 where the ECO leaves them as they
+were: the placement, clock tree, power grid and supply pins are
+route-07's, the static IR drop and power read the same to 0.01 points
+and 0.1 mW, every port path's slack in signoff-12 lies within 1.5 ps of
+signoff-09's (the largest at ``acq_data[34]`` at FF), and the worst
+slack of each mode and corner within 1.0 ps. Paths from the packet's
+port registers lost up to 31 ps at SS to the load of the patch and
+keep at least +139.2 ps, through the patch itself.
 
 1.1 Size
 --------
@@ -268,12 +274,24 @@ the timing views give the same figures as the pin's capacitance
 
 The block was timed with ``clk`` driven by ``BUFx8_ASAP7_75t_L``, which
 stands for a leaf of the top's clock tree, and the top must drive
-``clk`` at least as hard. With the load above, that driver gives a
-rising transition of 37.9 ps at SS, 25.2 ps at TT and 17.3 ps at FF at
-the pin, and a rising delay of 15.6 ps, 11.7 ps and 10.2 ps to the
-nearer buffer, with the late derate. These driver figures were
-measured on route-03, whose load was about 1 fF lighter, and not again
-on route-05 or route-07. The arrivals in section 4.2 include this driver.
+``clk`` at least as hard. With that driver and the load above, the
+clock driver report (``make report-clock-driver``, a session for each
+corner with the sign-off's constraints and 5% derates) gives the
+figures below, with the late derate (checks-06).
+
+======  =========  ===============  ==================================
+Corner  Load (fF)  Rise at the pin  Rise delay to the nearer buffer
+======  =========  ===============  ==================================
+SS      18.3       40.0 ps          18.4 ps
+TT      18.6       26.2 ps          14.6 ps
+FF      19.2       17.5 ps          13.0 ps
+======  =========  ===============  ==================================
+
+The delay counts from the ideal edge at the driver's input to the
+input of ``delaybuf_10_clk``. The other root buffer, ``clkbuf_0_clk``,
+is reached at 28.2 ps with a rising transition of 71.4 ps at SS, which
+the sign-off's clock slew limit does not cover since it applies at the
+registers. The arrivals in section 4.2 include this driver.
 
 4.2 Insertion Delay and Skew
 ----------------------------
@@ -589,21 +607,21 @@ cannot be read at the top without them. The hand-off SDCs,
 ``cumbia_pre_<mode>_<corner>.sdc`` for each mode and corner, are the
 sign-off SDCs as they ran, with the reference register's early and late
 arrival at that corner, derated, written into every port delay as a
-number. The references are listed below (route-07).
+number. The references are listed below (checks-06).
 
 ======  ======  ==================================================  ==========  ==========
 Mode    Corner  Reference register                                  Early       Late
 ======  ======  ==================================================  ==========  ==========
-func    SS      ``u_pass.stage_data[81]_reg``                       231.207 ps  265.664 ps
+func    SS      ``u_config.rec_reciprocal[0]_reg``                  231.307 ps  265.566 ps
 func    TT      ``g_lane[0].u_lane.negative_tap[17]_reg``           177.812 ps  205.988 ps
-func    FF      ``g_lane[0].u_lane.lane_tap[13]_reg``               148.293 ps  171.327 ps
-shift   SS      ``u_pass.stage_data[81]_reg``                       231.207 ps  265.664 ps
+func    FF      ``g_lane[0].u_lane.reciprocal_triple[21]_reg``      147.299 ps  172.321 ps
+shift   SS      ``u_config.rec_reciprocal[0]_reg``                  231.307 ps  265.566 ps
 shift   TT      ``g_lane[0].u_lane.negative_tap[17]_reg``           177.812 ps  205.988 ps
-shift   FF      ``g_lane[0].u_lane.lane_tap[13]_reg``               148.293 ps  171.327 ps
+shift   FF      ``g_lane[0].u_lane.reciprocal_triple[21]_reg``      147.299 ps  172.321 ps
 ======  ======  ==================================================  ==========  ==========
 
 At SS in ``func``, for example, the acquisition inputs get a maximum
-input delay of 620.664 ps (355 + 265.664) and a minimum of 231.207 ps
+input delay of 620.566 ps (355 + 265.566) and a minimum of 231.307 ps
 from the edge at the ``clk`` port. A top that times the block with the
 views and these SDCs therefore counts the budgets from the same point
 as the sign-off did.
@@ -913,14 +931,32 @@ follows:
   the tie and connected. It has only an inverted output (``QN``), and it
   stays out of the scan chains.
 
+Release 1.2 used six gates of ``spare_lane1_1``, listed below with
+their new function (spare-02). The other 500 spare cells are unused and
+at their places, which the spare check confirms. The configuration
+registers and the pattern lock, about 2,950 cells together, have no
+cluster of their own, so a later change to them also reaches into a
+lane's cluster.
+
+=============================  ======================================================
+Spare                          Function in release 1.2
+=============================  ======================================================
+``spare_lane1_1_nor2x1_0``     Address bits 2 and 1 both low
+``spare_lane1_1_nand2x1_0``    Not (address bits 2 to 0 equal to 001)
+``spare_lane1_1_nor2x1_1``     Address bits 3 to 0 equal to 0001
+``spare_lane1_1_nor2x1_2``     Write strobe and address bits 7 to 4 all low
+``spare_lane1_1_aoi21x1_0``    Count kept: no reset, no ``LOCK_POLY`` or ``STATUS`` write
+``spare_lane1_1_invx1_0``      Count cleared: its inverse
+=============================  ======================================================
+
 9 Views
 =======
 
 ``make handoff`` writes the views from the final database of a flow run
 and compares the timing views and hand-off SDCs with flat timing. For
-route-07 the views were built from its final database and a SPEF
-extracted from it with the flow's own extraction, and checked in the
-same way (route-07). Each view, what it was checked against and what
+release 1.2 the views were built from the ECO's final database and a
+SPEF extracted from it with the flow's own extraction, and checked in
+the same way (checks-06). Each view, what it was checked against and what
 was not checked are listed below.
 
 .. list-table::
@@ -939,9 +975,12 @@ was not checked are listed below.
        rules that stock blocks break too, the macros' interiors (black
        boxes), and devices, which the kit's LVS does not extract
    * - ``cumbia_pre.lef``
-     - Abstract of the final database: M1 to M8 obstructed by the
-       block's shapes, each pin's own wire up to its first via as a pin
-       shape, the M9 straps as ``VDD`` and ``VSS`` pins
+     - Abstract of the final database: M1 to M7 obstructed by the
+       block's shapes with gaps of under eight routing pitches (M1 to
+       M4) or four (M5 to M7) closed, open around each signal pin, its
+       own wire up to its first via (a pin shape) and its keep-out; M8
+       obstructed by its straps, the M9 straps as ``VDD`` and ``VSS``
+       pins (576 KB, 12,930 rectangles)
      - Pin access by the detailed router on every signal pin, and a top
        M9 grid on every supply strap, in a one-instance top in R0 and
        MX
@@ -994,13 +1033,13 @@ timing, and each hand-off SDC with the sign-off run's figures on every
 port path that the sign-off lists, with a tolerance of 3 ps. A row that
 neither side times (the hold of ``rst_n``, and ``scan_en``, which the
 sign-off SDCs hold constant) counts as not timed. Its results are
-listed below (route-07).
+listed below (checks-06).
 
 ===============================================  ========================  ======================================
 Comparison                                       Largest difference        Result
 ===============================================  ========================  ======================================
 Views against flat timing                        0.39 ps, on output ports  Pass, 48 of 48 rows
-Hand-off SDCs against the sign-off's port paths  0.01 ps                   Pass, 2,992 port paths in 78 rows,
+Hand-off SDCs against the sign-off's port paths  0.01 ps                   Pass, 2,994 port paths in 78 rows,
                                                                            18 rows not timed
 Abstract and Liberty views, physical                                       Pass, 207 of 207 pins with access in
                                                                            R0 and in MX, 23 of 23 straps joined
@@ -1018,12 +1057,22 @@ on every setup row of ``shift`` (run handoff-01).
 
 The physical part of the check places the abstract in a one-instance
 top with 8.64 um of margin, in R0 and in MX, and fails on any signal
-pin without an access point, on an obstruction over a pin, on a supply
-strap that no top strap of its own net touches or that one of the other
-net touches, and on a Liberty view without the ``pg_pin`` groups, the
-related supply pins or the outline area. Three planted faults (an
-obstruction over ``clk``, release 1.0's M9 obstruction over the straps,
-and the old area in the SS view) fail it.
+pin without an access point within the keep-out depth (0.5 um) of the
+block's edge, on an obstruction over a pin, on a supply strap that no
+top strap of its own net touches or that one of the other net touches,
+and on a Liberty view without the ``pg_pin`` groups, the related supply
+pins or the outline area. Four planted faults fail it: an obstruction
+over ``clk``, release 1.0's M9 obstruction over the straps, the old
+area in the SS view, and the abstract written with the keep-out boxes
+obstructed, which leaves the 102 M6 pins without access in MX. In R0
+the same fault leaves every pin reachable along its own track, so that
+fault is caught in MX alone.
+
+The abstract gives the block's metal as closed regions, not shape by
+shape, so a top reads it quickly (0.01 s against 1.3 s for release
+1.1's 62 MB). A top router can still use the gaps wider than the
+closing on M3 to M7, and may not route through the block on M1 and M2,
+which are 93% covered.
 
 The macro has one typical Liberty view, which the sign-off derates by
 10% at every corner. The figures that rest on it are estimates: the
@@ -1032,3 +1081,41 @@ macro power and the total power (section 3.2), the static IR drop
 timing of every internal path through a macro. The port arcs of the
 timing views start or end at the port registers and pass through no
 macro.
+
+10 Changes in Release 1.2
+=========================
+
+Release 1.2 changes the block's function in one register rule and its
+layout only in metal (section 8 and run spare-02). For the top it
+changes the views as listed below. The outline, the pins, their order
+and layers, the supply pins and the abstract's pin shapes are those of
+release 1.1, and so are every cell and place, the clock tree and the
+power grid, which the ECO's sign-off holds to route-07's database in
+its frozen check (signoff-12: ports, clock tree, base layers, pins, pin
+order and outline, 0 changes). ``make eco-compare`` writes the
+abstract of route-07's database with the same writer and compares it
+with release 1.2's: the outline, all 209 pins (207 signal pins and
+``VDD`` and ``VSS``) and their 437 shapes are equal, and the
+obstructions differ on M3 to M6 only, where the rerouted nets run
+(checks-06).
+
+=========================  =====================================================================
+View                       Change from release 1.1
+=========================  =====================================================================
+``cumbia_pre.v``           Six spare cells drive six new nets, 19 pins moved to them
+``cumbia_pre.spef``        16 nets routed again
+``cumbia_pre.gds``         Metal and vias of those nets; no cell changed
+``cumbia_pre.lef``         Obstructions closed per layer (section 9), pins unchanged
+Liberty views              Port arcs within 0.85 ps of release 1.1's
+Hand-off SDCs              New port reference register at SS (0.1 ps from the former) and
+                           FF (1.0 ps), section 6.5; TT unchanged
+``cumbia_pre.scandef``     Unchanged
+=========================  =====================================================================
+
+The Liberty and SDC figures above compare release 1.2's views with the
+views handed off with release 1.1, once (checks-06). Their differences
+come from the extraction around the rerouted nets, which moves the
+clock arrival at some port registers by a fraction of a picosecond. The
+port budgets of section 6.2 and the margins of section 6.3 hold
+unchanged. A top that read release 1.1's views should read release
+1.2's in their place and time again.

@@ -55,3 +55,11 @@ route-07,2,route,,,,0,0,10414,47116,62.3,3297,route-07.rst
 signoff-09,2,signoff,12.3,0.0,8.9,0,0,10414,47116,62.3,771,route-07.rst
 signoff-10,2,release,12.3,0.0,8.9,0,0,10414,47116,62.3,,route-07.rst
 checks-05,2,checks,,,,,,,,,1085,checks-05.rst
+spare-01,2,eco trial,12.3,0.0,,0,0,10414,47116,62.3,494,spare-01.rst
+route-08,2,route,,,,0,0,10413,47110,62.3,3148,route-08.rst
+signoff-11,2,signoff,11.4,0.0,8.9,0,0,10413,47110,62.3,689,route-08.rst
+spare-02,2,eco,,,,0,0,10414,47116,62.3,482,spare-02.rst
+signoff-12,2,signoff,12.3,0.0,8.9,0,0,10414,47116,62.3,760,spare-02.rst
+signoff-13,2,release,11.4,0.0,8.9,0,0,10413,47110,62.3,754,route-08.rst
+signoff-14,2,release,12.3,0.0,8.9,0,0,10414,47116,62.3,768,spare-02.rst
+checks-06,2,checks,,,,,,,,,1986,checks-06.rst

@@ -11,94 +11,125 @@ on a 96-bit valid/ready stream. The acquisition stream also leaves
 unchanged, five cycles later, for the trace memory. The specification
 is `doc/specification.rst`.
 
-![Cells of the routed run route-07 by unit: lane 0 blue, lane 1 cyan, sequencer red, configuration orange, result unit green, macros grey, spare clusters as grey dots](doc/layout.png)
+![Release 1.2 layout by unit: lane 0 blue, lane 1 cyan, sequencer red, configuration orange, result unit green, macros grey, spare clusters as grey dots, the six used spares in magenta and the 16 rerouted nets in black](doc/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1 of the block. Its figures come from `make release`
-in a fresh clone with an empty build folder, at 8 threads (run
-route-07). The flow ran at commit 5563148. The clone was then pulled to
-commit 552b53e, which changed only the views, the checks and the
-records, so no stage was rebuilt, and `make release` ran there. The
-recorded whole sign-off of that build (run signoff-09) ends in
-**SIGNOFF PASS** with 28 checks passed, and the release run against
-that record (run signoff-10) ends in SIGNOFF PASS with 29 checks
-passed, its comparison with the record (18 of 18) among them.
-`signoff/pending` is empty. The clone was then pulled to commit
-dba29b9, which changed only the abstract writer, and `make handoff`
-wrote the views again and ran both views checks, so the hand-off set
-comes from that commit. The RTL is frozen at commit a822eea, and
-synthesis ties `u_sequencer.first_position[9]` low (run synth-03).
+This is release 1.2 of the block. It is release 1.1 with one
+functional change: a write to `STATUS` clears the bit-error count,
+`STATUS` [31:16], and nothing else (specification, revision history).
+The change is a metal-only ECO on release 1.1's own layout, route-07's
+final database, made from six spare cells. No cell is added, removed,
+resized or moved, and every base layer is route-07's.
 
-Release 1.0 (route-05) stays buildable: `make release` in a checkout of
-commit 25e8d77 builds it, and that commit's README gives its figures.
+Its figures come from one `make release` in a fresh clone with an
+empty build folder, at 8 threads. The clone built the frozen design's
+flow at commit 12cc2b0 (run route-08), was pulled to commit 27ba476,
+which changed no input of a flow stage, and ran `make release` there.
+That run signed off the rebuilt frozen design in its own configuration
+(runs signoff-11 and signoff-13), applied the ECO to the committed
+base (run spare-02), signed it off in the ECO's configuration (runs
+signoff-12 and signoff-14), wrote the hand-off views from the ECO's
+database and ran the own checks, the views checks and the own faults
+on it (run checks-06). The later commits change only CI's package
+list, documents and records. The frozen design's recorded sign-off (signoff-11)
+ends in **SIGNOFF PASS** with 28 checks passed and its release run
+(signoff-13) in SIGNOFF PASS with 29, its record 18 of 18. The ECO's
+recorded sign-off (signoff-12) ends in **SIGNOFF PASS** with 30 checks
+passed, and its release run (signoff-14) in SIGNOFF PASS with 31, its
+record 18 of 18. Every own check, views check and planted fault passed
+(checks-06). `signoff/pending` is empty. The whole run took 5,507 s
+after the flow's 3,148 s.
 
-### Changes since release 1.0
+The frozen design's RTL and scripts are as in release 1.1, so `make`
+still builds release 1.1 from its RTL (RTL frozen at commit a822eea).
+The RTL, model, testbench, cases and documents of release 1.2 are
+patches in `eco/` that make applies to a copy under `build/eco/source`,
+and `signoff/cumbia_pre_eco.toml` is the ECO's sign-off configuration.
 
-- Each signal pin has a routing keep-out 0.5 um deep in front of it,
-  and the abstract obstructs M1 to M8 by the block's shapes instead of
-  whole layers. The detailed router's pin access finds an access point
-  on all 207 signal pins with the abstract in a one-instance top, in R0
-  and in MX (runs route-06, route-07).
-- The abstract gives every M9 strap as a `VDD` (`USE POWER`) or `VSS`
-  (`USE GROUND`) pin shape with no obstruction over it, and a top M9
-  grid in the views check joins all 23 straps in both orientations.
-- Hold closes to at least +6 ps at every corner, internal endpoints
-  and input ports alike, so the neighbours need to give only the
-  budgets. The repair stages work to 8 ps and the ECO to 9 ps in two
-  rounds, the second on the extraction of the first (runs hold-01,
-  route-06). The ECO's setup margin is 10 ps (run eco-04).
-- The flow, the hand-off SDCs and the views check read the sequential
-  Liberty as the sign-off does, without the condition on the clock
-  gates' fall arc that left every register behind a gate unclocked in
-  `shift`. That was the cause of the shift-mode hand-off SDCs reading
-  more hold slack than the sign-off. The views check now compares each
-  hand-off SDC with the sign-off run's own slack on every port path
-  that it lists, and fails on release 1.0's shift SDCs (run
-  handoff-01).
-- The chains are handed off as a DEF `SCANCHAINS` description
-  (`cumbia_pre.scandef`), and the scan check compares each chain that
-  it traces in the netlist with it.
-- The Liberty views carry `pg_pin` groups, related supply pins on every
-  signal pin and the outline area.
-- Spare cells are FIRM once placed, and a check holds every one to its
-  place in the spare report.
+### Base database
+
+The base is route-07's `6_final.odb`, the database that signoff-09
+signed off and that release 1.1 handed off, committed compressed as
+`eco/base/cumbia_pre_route07.odb.xz` (a generated file, 11.6 MB, made by
+`xz -9` from route-07's build). Its content has the SHA-256 checksum
+`3679b7fa1f6cd607ee33b4e4a7feae3ecadb73b70e63866590c6a8ab95fc5bf9`,
+which signoff-09's report gives for its input and which the ECO stage
+checks before it reads the base. A rebuild of the frozen design is not
+the base: it differs from route-07 from placement on (run repeat-01),
+and route-08 is such a rebuild.
+
+### Changes since release 1.1
+
+- A write to `STATUS` (0x01), whatever its data, clears `STATUS`
+  [31:16] in the packet's own cycle at the port registers, in stream
+  order with the UIs around it, as a `LOCK_POLY` write clears it. The
+  lock, the PRBS position, records, shadows, `EVENTS`, `DROPS`,
+  `CYCLES` and the read-back queue are unaffected. The specification,
+  interface document, model, bench and cases give the new rule
+  (patches in `eco/`), and the design review lists two faults that a
+  plainer form of the change would have.
+- The patch rewires six gates of spare cluster `lane1_1` (the nearest
+  cluster holding every gate needed) and moves 19 loads of the count's
+  logic to the two new clear terms (`eco/status_clear.eco`). 16 nets
+  were routed again with 0 markers, 228.1 um of wire added (runs
+  spare-01, spare-02).
+- The abstract gives each metal layer as a closed region with the pin
+  approaches, the pins' own wires and the M9 supply pins open: 576 KB
+  and 12,930 rectangles against 62 MB and 1.5 million, read in 0.01 s
+  instead of 1.3 s.
+  A new planted fault writes it with the keep-out boxes obstructed and
+  fails the physical views check.
+- The clock driver figures of the integration notes come from a
+  committed report (`make report-clock-driver`) on the release's
+  layout, in place of route-03's figures.
+- The layout picture marks the used spares and the rerouted nets.
+
+### The ECO
+
+| Spare (cluster `lane1_1`) | Drives | Function |
+|---|---|---|
+| `spare_lane1_1_nor2x1_0` | `eco_address_21_zero` | address bits 2 and 1 low |
+| `spare_lane1_1_nand2x1_0` | `eco_address_low_n` | not (address bits 2 to 0 = 001) |
+| `spare_lane1_1_nor2x1_1` | `eco_address_low` | address bits 3 to 0 = 0001 |
+| `spare_lane1_1_nor2x1_2` | `eco_upper_write` | write strobe, address bits 7 to 4 low |
+| `spare_lane1_1_aoi21x1_0` | `eco_errors_keep` | no reset, `LOCK_POLY` or `STATUS` write (16 loads) |
+| `spare_lane1_1_invx1_0` | `eco_errors_clear` | its inverse (3 loads) |
+
+The patch list names synthesized gate and register pins, and the stage
+traces each moved load through buffers to the driver that the list
+expects before it moves it, so it also applies to a rebuild. The
+stage fails on any cell added, removed, resized or moved, on a used
+spare input left on its tie net, and on any router marker. The worst
+path through the patch has +139.2 ps of setup at SS, from
+`u_acquisition.cfg_address[5]_reg` to `u_lock.lock_errors[13]_reg`,
+and +78.0 ps of hold at FF (run spare-01, own timing session). The
+AOI21 drives its 17 loads with a 183 ps slew at SS.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of
-route-07 and its sign-off signoff-09, and route-05's figure where it
-changed.
+The table gives each target of the specification against the ECO's
+layout (spare-02, signed off by signoff-12), the rebuilt frozen design
+(route-08, signoff-11) and release 1.1 (route-07, signoff-09).
 
-| Target | Limit | Measured | route-05 |
-|---|---|---|---|
-| Setup, func, 888.8 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +12.3 ps at SS, +150.5 at TT, +194.1 at FF | +6.8 at SS |
-| Hold, func and shift, 8 ps uncertainty | slack >= +6 ps inside the block (section 14 of the specification) | +23.8 ps at SS, +13.9 at TT, +8.9 at FF | +17.2, +9.2, +3.3 |
-| Setup, shift, 10 ns | slack >= 0 | +6.78 ns at SS | |
-| Placed cells | about 48,000 | 43,964 synthesized and 4 macros, 47,116 in the final netlist (plus 2,732 taps), 506 of them spares | 46,911 |
-| Macros | 4 to 8 `fakeram_256x64` | 4 (`LANES` = 2) | |
-| Outline | 1.25 : 1; goals 18,129 to 18,130 um2, ratio 1.248 to 1.253 | die 150.552 x 120.420 um (1.2502), 18,129.5 um2 | |
-| Utilization | 54% at the start | 54.2% sized for the frozen netlist, 62.3% routed, taps included | 62.1% |
-| Cycles per transform | at most 5,800 | 5,457 (5,412 at the ports) | |
-| Pass-through latency | 5 cycles | 5 cycles, checked in every cycle of all 12 runs | |
-| Bench, gate-level runs | every run passes | 12 of 12 on RTL, synthesized and final netlists | |
-| Line and branch coverage | 90% | 98.8% lines, 98.4% branches | |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0%; the survivors change no output | |
-| RTL against netlist | proved equal | every output, register, clock, reset and macro input proved | |
-| SLVT share | at most 35% | 13 of 47,116 cells | |
-| Signal layers | M1 to M7 | M1 to M7, 249.8 mm of wire | 249.7 mm |
-| Routing and DRC | no marker | 0 router markers, 0 deck markers in the rules judged (42 of 208 windows; 22,149 markers of 17 rules that stock blocks break too are not judged); LVS clean | |
-| Static IR drop | 3% per rail | 0.85% VDD, 0.78% VSS at 48.6 mW | 0.85%, 0.88% |
-| Clock, port registers, slew | port registers within 5% of the period, 60 ps slew | mean arrival 248.4 ps at SS, spread 44.1 ps; port registers within 11.9 ps of the mean; worst clock slew 24.8 ps | 42.9, 11.5 and 33.4 ps |
-| Hold buffers | | 1,266 `HB4xp67` in the final netlist | 1,061 |
-| Scan | full scan, 8 chains | 6,788 SDFH flops in chains of 848 or 849, each flushed in simulation and equal to the handed-off description; 72 spare flops outside the chains | |
-
-Hold inside the block is at least +8.9 ps at every corner, and the
-worst input port hold is +11.2 ps at FF, on the scan inputs (+19.0 ps
-on the acquisition inputs, against +8.6 ps in route-05). Setup at SS is
-least on the result unit's energy accumulation, from
-`u_result.g_energy[0].g_present.low[2]_reg` to
-`u_result.g_energy[0].g_present.low[23]_reg`.
+| Target | Limit | Release 1.2 | Frozen rebuild | Release 1.1 |
+|---|---|---|---|---|
+| Setup, func, 888.8 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +12.3 ps at SS, +150.5 at TT, +193.1 at FF | +11.4, +149.5, +193.2 | +12.3, +150.5, +194.1 |
+| Hold, func and shift, 8 ps uncertainty | >= +6 ps (specification, section 14) | +23.8 ps at SS, +13.9 at TT, +8.9 at FF | +25.0, +14.0, +8.9 | +23.8, +13.9, +8.9 |
+| Setup, shift, 10 ns | slack >= 0 | +6.78 ns at SS | +6.78 ns | +6.78 ns |
+| Frozen layout | every kind kept | ports, clock tree, base layers, pins, pin order and outline unchanged; 0 cells added, removed, resized or moved; 16 nets rerouted | | |
+| Equivalence | proved | final netlist equal to the patched RTL's synthesis and to the patched RTL on every output, register, clock, reset and macro input | | |
+| Placed cells | about 48,000 | 47,116 in the final netlist plus 2,732 taps, 506 spares of which 6 used; 44,063 synthesized from the patched RTL | 47,110, 43,964 synthesized | 47,116 |
+| Outline | 1.25 : 1; 18,129 to 18,130 um2 | die 150.552 x 120.420 um (1.2502), 18,129.5 um2 | same | same |
+| Cycles per transform | at most 5,800 | 5,457 (5,412 at the ports) | 5,457 | 5,457 |
+| Bench, gate-level runs | every run passes | 12 of 12 on the patched RTL, its synthesis and the ECO's netlist | 12 of 12 | 12 of 12 |
+| Line and branch coverage | 90% | 98.8% lines, 98.4% branches | same | same |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | same | same |
+| Signal layers | M1 to M7 | M1 to M7, 250.0 mm of wire | 249.8 mm | 249.8 mm |
+| Routing and DRC | no marker | 0 router markers; 0 deck markers in the rules judged (42 of 208 windows); LVS clean | same | same |
+| Static IR drop | 3% per rail | 0.85% VDD, 0.78% VSS at 48.6 mW | 0.85%, 0.79% | 0.85%, 0.78% |
+| Clock | port registers within 44.4 ps of the mean, 60 ps slew | port registers within 11.9 ps of the mean 248.4 ps at SS, worst clock slew 24.8 ps | 13.0 ps of 250.1 ps, 24.6 ps | 11.9 ps, 24.8 ps |
+| Scan | full scan, 8 chains | 6,788 SDFH flops in 8 chains, flushed and equal to the handed-off description | | |
 
 ### Rebuilds
 
@@ -122,43 +153,68 @@ the same build, so this does not affect it.
 Nothing is open in `signoff/pending`. The following stand beside the
 sign-off:
 
+- The configuration registers and the pattern lock, about 2,950 cells,
+  have no spare cluster of their own, against the specification's one
+  cluster for every 1,800 cells of a unit, so release 1.2 reached into
+  lane 1's cluster `lane1_1`, 17.5 um from the count. The next full
+  build of the flow should give them a cluster.
+- Release 1.2's base is route-07's database as committed; a rebuild of
+  the frozen design differs from it from placement on, so the ECO's
+  sign-off always starts from the committed base, never from a rebuild.
+- The Liberty views and the hand-off SDCs at SS and FF differ from
+  release 1.1's by up to 0.85 ps, and the SDCs' port reference register
+  changed at SS (`u_config.rec_reciprocal[0]_reg`, 0.1 ps from the
+  former) and at FF (`g_lane[0].u_lane.reciprocal_triple[21]_reg`,
+  1.0 ps), after the extraction around the rerouted nets changed. This
+  comparison with the release 1.1 views was made once (run checks-06)
+  and is not a make target; `make eco-compare` holds the abstract's
+  outline, pins and supply pins to the base's.
 - Timing at the macro pins rests on the macro's typical-only model,
   which the sign-off derates by 10%.
-- The ECO's setup margin of 10 ps was set from one trial (run eco-04).
-- No planted fault puts the layout's keep-out boxes back into the
-  abstract, and the abstract writer recognises them by their exact
-  size. A trial with them in left 79 pins without an access point in
-  MX, so the check would fail on it.
+- The keep-out fault of the physical views check fails in MX only: in
+  R0 every pin stays reachable along its own track with the keep-out
+  boxes obstructed. The check does not test the clearance that the
+  abstract leaves around each pin, which is kept for a top's real
+  routing.
+- The abstract closes gaps of under eight pitches on M1 to M4, so a top
+  cannot route through the block there; no top-level route over it was
+  run.
+- The ECO's setup margin of 10 ps in the flow was set from one trial
+  (run eco-04).
 - The worst input slew is 275.1 ps of the 320 ps limit at SS, on the
   enable pin of a split sequencer clock gate, whose enable net drives
   five gates.
 - Fences for the units in their planned bands could not be legalized
-  (run place-08), so placement stays free and the specification
-  describes where it puts each unit; the floorplan check holds each
-  unit's centroid to its band.
+  (run place-08), so placement stays free; the floorplan check holds
+  each unit's centroid to its band.
 - The views check runs the router's pin access, not a full top-level
-  route. A trial that routed every pin of route-07's abstract to a top
-  pin on the die edge ended with 0 markers in R0 and in MX (run
-  handoff-01); on release 1.0's layout the same trial left end-of-line
-  markers at all 102 M6 pins. The trial is not a make target.
+  route (run handoff-01 routed release 1.1's abstract once, with 0
+  markers).
 - In MX only one of the two pin layers lies on the kit's tracks, since
-  the M4 and M6 track offsets do not mirror alike; the views check
-  places the block with the M4 pins on track.
-- The abstract is large (62 MB, 1.5 million rectangles), since it gives
-  the block's shapes without merging.
+  the M4 and M6 track offsets do not mirror alike.
 - Rebuilds of one commit differ from placement on, as stated above.
+  Synthesis of the patched RTL also differs between checkouts (16
+  lines, one buffer, between the release clone and the working tree),
+  though it repeats exactly in one place: the patched sources are read
+  through the build folder's link, which points elsewhere in each. Both
+  netlists are proved equal to the same ECO layout.
 - The macros are clocked after the register mean at SS and the clock
   gates ahead of it (section 4 of the integration notes).
 - The detailed route stage reports its router markers without failing
-  on them (0 in every run so far); the ECO stage fails on any.
+  on them (0 in every run so far); both ECO stages fail on any.
 - The sign-off's drc judged 42 of the die's 208 windows, as it draws
   them.
-- Three mutant survivors remain, each shown to change nothing at the
-  ports; the testbench README gives the reasons.
+- Three mutants survive in both configurations, the same three (two
+  of the 30 drawn and one of the 20 in control), each shown to change
+  nothing at the ports; the testbench README gives the reasons.
+- In the patched bench only the `n256` run, which has no gaps, checks
+  deterministically that the clear acts in the packet's own cycle, and
+  only it clears a saturated count. The model refuses a `STATUS` read
+  within 16 words of a differing UI, so the order around the write is
+  checked by reads about 20 words later.
 - The scan check flushes patterns at logic level without delays; shift
   timing is left to the sign-off's `shift` mode, and capture is not
-  simulated. The scan description states inversions only in comments,
-  which a test tool ignores.
+  simulated. The scan description states inversions only in comments.
 - The locked limits give `cells = 96000`, twice the planned 48,000 of
   the requirements. It only loosens the synthesis size bar.
 - The block is flat, so no flat timing across levels applies.
@@ -170,8 +226,11 @@ sign-off:
 It runs the model tests, `signoff run signoff/cumbia_pre.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement with
 the CI gate (`checks/flow_gate.tcl`) and the floorplan and scan check
-(`checks/floorplan_check.py`), and `signoff run --early` on the placed
-database. `.ci/run` calls it with an empty home.
+(`checks/floorplan_check.py`), `signoff run --early` on the placed
+database, and `signoff run signoff/cumbia_pre_eco.toml --only
+lock,design,bench` on the patched copy (`make eco-ci`), so that the
+release 1.2 patches keep applying to the frozen design. `.ci/run` calls
+it with an empty home.
 
 The project needs these tools: `signoff` (the sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`,
@@ -184,32 +243,50 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make signoff
     make release
 
-`make signoff` builds everything from RTL to GDS, runs `signoff run
-signoff/cumbia_pre.toml` whole (both modes, SS, TT and FF), then writes
-the hand-off views and runs the project's own checks and the views
-checks. `make release` runs the same with `--record`, then `signoff run
---release` against that record in `build/signoff/release`. The RTL is
-frozen at commit a822eea (specification, section 15). The own checks
-are:
+`make signoff` builds the frozen design from RTL to GDS and runs
+`signoff run signoff/cumbia_pre.toml` whole (both modes, SS, TT and
+FF). It then applies the patches to a copy (`make eco-source`),
+synthesizes the patched RTL (`make eco-synth`), decompresses and checks
+the base, applies the spare-cell patch and streams, extracts and
+writes the ECO's layout (`make eco-layout`, under `build/eco/flow/`),
+runs `signoff run signoff/cumbia_pre_eco.toml` whole, writes the
+hand-off views from the ECO's database (`make eco-views`), and runs
+the own checks, both views checks and the abstract comparison on it
+(`make eco-own-checks eco-handoff`). `make release` runs both
+sign-offs with `--record`, then `signoff run --release` of each
+against its record (`build/signoff/release` and
+`build/signoff/eco_release`), then the own faults (`make
+eco-own-faults`). `make frozen-handoff` builds release 1.1's views and
+checks on the frozen design instead.
 
-| Target | Checks | Result on route-07 |
+The ECO's configuration holds a `[frozen]` table against the base
+(ports, clock tree, base layers, pins, pin order and outline), compares
+the final netlist with the patched RTL's synthesis and the patched
+RTL, and adds goals of hold at least +6 ps and no cell added, removed,
+resized or moved. Its two planted faults (`eco/faults/`) drop the new
+clear or make it restart the lock, and the bench must fail on each.
+
+The own checks, on the ECO's layout:
+
+| Target | Checks | Result on release 1.2 (checks-06) |
 |---|---|---|
 | `check-scan` | Flushes patterns through every chain of the final netlist in Icarus, and compares each chain with the handed-off description | 8 chains, 6,788 of 6,788 flops, no mismatch, equal to the description; 72 spare flops outside the chains |
-| `check-reset-x` | No control output is unknown after reset, in four-state simulation | pass, 897 cycles |
-| `check-floorplan` | Utilization, outline ratio, pin sides, macro orientations, unit centroids in their bands, SLVT share, scan flops | pass |
-| `check-spares` | Every spare cell of the final layout where the spare report puts it, FIRM | 506 of 506 |
+| `check-reset-x` | No control output is unknown after reset, in four-state simulation of the patched RTL | pass, 897 cycles |
+| `check-floorplan` | Outline ratio, pin sides, macro orientations, unit centroids, SLVT share, scan flops (`--routed`: the placement's utilization bound left out) | pass |
+| `check-spares` | Every spare where the ECO's spare report puts it, FIRM, with each used spare's function | 506 of 506; 6 used |
 | `check-clocks` | Clock arrivals at registers, macros, clock gates and port registers, a session per corner | pass at SS, TT and FF |
-| `report-stall` | The `stall_broadcast` path group at SS and FF | worst paths in `runs/stall_broadcast-route-07.txt` |
-| `check-views` | The timing views against flat timing, and the hand-off SDCs against the sign-off run's own port-path slacks, at each corner and mode | pass: 48 view rows within 0.39 ps, 2,992 sign-off port paths in 78 rows within 0.01 ps, 18 rows not timed |
-| `check-views-physical` | Pin access and a top M9 grid with the abstract in R0 and MX, and the Liberty views' supply pins and area | pass: 207 of 207 pins with access in R0 and MX, 23 of 23 straps joined, 6 Liberty views with supply pins and the outline area |
+| `report-stall` | The `stall_broadcast` path group at SS and FF | setup +19.2 ps at SS, hold +9.0 ps at FF, as route-07 |
+| `report-clock-driver` | Load, transition and delay of the top's `clk` driver, a session per corner | 18.3 fF load, 40.0 ps transition, 18.4 ps delay at SS |
+| `check-views` | The timing views against flat timing, and the hand-off SDCs against the sign-off run's own port-path slacks | pass: 48 view rows within 0.39 ps, 2,994 sign-off port paths in 78 rows within 0.01 ps, 18 rows not timed |
+| `check-views-physical` | Pin access and a top M9 grid with the abstract in R0 and MX, and the Liberty views' supply pins and area | pass: 207 of 207 pins with access in R0 and MX, 23 of 23 straps joined, 6 Liberty views |
+| `eco-compare` | Outline, pins and supply pins of the ECO's abstract against the base's, written by the same writer | pass: outline, 209 pins and 437 pin shapes equal; obstructions differ on M3 to M6 |
 
-`make own-faults` runs each own check on a planted bad input, where it
-must fail (run checks-05). `make handoff` writes the abstract LEF, a
-late and an early Liberty view for each corner, the netlist, SPEF, GDS,
-the scan description and resolved SDCs for each mode and corner with a
-manifest under `build/flow/views/`, and runs both views checks. The
+`make eco-own-faults` runs each own check on a planted bad input,
+where it must fail: the floorplan and flow gate faults on the frozen
+design's placement, the others on the ECO's layout and views. The
 integration notes (`doc/integration.rst`) state what the block assumes
-of its neighbours and what each view was checked against.
+of its neighbours, what each view was checked against and what changed
+for the top in release 1.2.
 
 ## Other targets
 
@@ -222,6 +299,10 @@ of its neighbours and what each view was checked against.
 | `make check-faults` | Plants faults in the placed design and runs the checks on each |
 | `make picture` | Renders `doc/layout.png` from a database (`PICTURE_ODB`), fill and taps left out |
 | `make scan-description` | Writes the scan chains of the final database as a DEF `SCANCHAINS` section |
+| `make eco-source eco-bench eco-model-test` | The patched copy, its local bench and its model tests |
+| `make eco-synth eco-layout` | Synthesis of the patched RTL, and the spare-cell ECO on the base |
+| `make eco-picture` | Renders `doc/layout.png` from the ECO's layout, with the used spares and rerouted nets |
+| `make eco-fault ECO_FAULT=eco/faults/NAME.patch` | Plants one fault in the patched copy, as the ECO's sign-off does |
 
 ## Layout
 
@@ -234,7 +315,8 @@ of its neighbours and what each view was checked against.
 | `constraints/` | SDC files by clock and interface, and one per mode |
 | `flow/` | Flow stages (Tcl and OpenDB Python) |
 | `checks/` | The project's own checks and their planted faults |
-| `signoff/` | Sign-off configuration, locked limits and open items |
-| `mk/` | Make rules of the own checks and the hand-off views |
+| `signoff/` | Sign-off configurations of the frozen design and of the release 1.2 ECO, locked limits and open items |
+| `mk/` | Make rules of the own checks, the hand-off views and the release 1.2 ECO |
 | `doc/` | Specification, interface, microarchitecture, review table |
 | `runs/` | Run table and records |
+| `eco/` | Release 1.2: patches, spare-cell patch list and script, base database, planted faults |
