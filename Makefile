@@ -17,7 +17,12 @@ REPORTS       := $(FLOW_OUT)/reports
 OPENROAD        := openroad -exit -no_init -threads $(THREADS)
 OPENROAD_PYTHON := openroad -python -exit
 
-export FLOW_OUT TIMING_DRIVEN THREADS
+# A derivative's own settings (top, outline, figures), read after
+# flow/settings.tcl by every stage; empty for the released block
+PRODUCT_SETTINGS ?=
+SETTINGS         := flow/settings.tcl $(PRODUCT_SETTINGS)
+
+export FLOW_OUT TIMING_DRIVEN THREADS PRODUCT_SETTINGS
 
 # ----------------------------------------------------------------------
 # Design sources
@@ -40,20 +45,20 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 # A stage reruns when the content of one of its inputs changes. Each
 # stamp holds the hashes of its stage's inputs and is rewritten only
 # when they differ.
-INPUTS_synth     := $(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc.script flow/settings.tcl
-INPUTS_floorplan := $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/macros.py flow/pins.tcl flow/settings.tcl
-INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
-INPUTS_place     := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.py flow/place.tcl flow/settings.tcl $(SDC_FILES)
-INPUTS_gates     := $(FLOW_OUT)/4_place.odb flow/clock_gates.py flow/free_sites.py flow/settings.tcl flow/backend_settings.tcl
-INPUTS_spares    := $(FLOW_OUT)/4_3_gates.odb flow/spares.py flow/free_sites.py flow/settings.tcl
-INPUTS_tree      := $(FLOW_OUT)/4_4_spares.odb flow/cts.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
-INPUTS_scan      := $(FLOW_OUT)/5_1_tree.odb flow/scan_chains.py flow/settings.tcl
-INPUTS_cts       := $(FLOW_OUT)/5_2_scan.odb flow/repair.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
-INPUTS_groute    := $(FLOW_OUT)/5_cts.odb flow/global_route.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
-INPUTS_droute    := $(FLOW_OUT)/6_1_route.odb flow/detail_route.tcl flow/settings.tcl flow/backend_settings.tcl
-INPUTS_eco       := $(FLOW_OUT)/6_2_route.odb flow/extract.tcl flow/eco.tcl flow/port_reference.tcl flow/port_timing.tcl flow/settings.tcl flow/backend_settings.tcl $(SDC_FILES)
-INPUTS_finish    := $(FLOW_OUT)/6_3_eco.odb flow/finish.tcl flow/settings.tcl flow/backend_settings.tcl
-INPUTS_extract   := $(FLOW_OUT)/6_final.odb flow/extract.tcl flow/settings.tcl
+INPUTS_synth     := $(DESIGN) $(DESIGN_FILES) flow/synth.tcl flow/abc.script $(SETTINGS)
+INPUTS_floorplan := $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/macros.py flow/pins.tcl $(SETTINGS)
+INPUTS_pdn       := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(SETTINGS)
+INPUTS_place     := $(FLOW_OUT)/3_pdn.odb flow/scan_swap.py flow/place.tcl $(SETTINGS) $(SDC_FILES)
+INPUTS_gates     := $(FLOW_OUT)/4_place.odb flow/clock_gates.py flow/free_sites.py $(SETTINGS) flow/backend_settings.tcl
+INPUTS_spares    := $(FLOW_OUT)/4_3_gates.odb flow/spares.py flow/free_sites.py $(SETTINGS)
+INPUTS_tree      := $(FLOW_OUT)/4_4_spares.odb flow/cts.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_scan      := $(FLOW_OUT)/5_1_tree.odb flow/scan_chains.py $(SETTINGS)
+INPUTS_cts       := $(FLOW_OUT)/5_2_scan.odb flow/repair.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_groute    := $(FLOW_OUT)/5_cts.odb flow/global_route.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_droute    := $(FLOW_OUT)/6_1_route.odb flow/detail_route.tcl $(SETTINGS) flow/backend_settings.tcl
+INPUTS_eco       := $(FLOW_OUT)/6_2_route.odb flow/extract.tcl flow/eco.tcl flow/port_reference.tcl flow/port_timing.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_finish    := $(FLOW_OUT)/6_3_eco.odb flow/finish.tcl $(SETTINGS) flow/backend_settings.tcl
+INPUTS_extract   := $(FLOW_OUT)/6_final.odb flow/extract.tcl $(SETTINGS)
 
 VARS_synth := top=$(TOP)
 VARS_place := TIMING_DRIVEN=$(TIMING_DRIVEN)
@@ -187,7 +192,7 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # The macro has a LEF abstract and no layout, so its cell stays empty.
 define stream_gds
-	$(call run,env GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=cumbia_pre \
+	$(call run,env GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=$(TOP) \
 	  -rd in_def=$(1)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= \
 	  -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py,$(2))

@@ -88,3 +88,13 @@ proc drc_markers {report} {
     }
     return $markers
 }
+
+# ----------------------------------------------------------------------
+# Product settings
+# ----------------------------------------------------------------------
+
+# A derivative's file may set back-end figures too, so it is read again
+# after them (flow/settings.tcl).
+if {[info exists ::env(PRODUCT_SETTINGS)] && $::env(PRODUCT_SETTINGS) ne ""} {
+    source $::env(PRODUCT_SETTINGS)
+}

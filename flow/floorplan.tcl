@@ -14,7 +14,7 @@ foreach lef $cell_lefs {
 read_lef $macro_lef
 read_corners
 read_verilog $out_dir/1_synth.v
-link_design cumbia_pre
+link_design $design_top
 
 # ----------------------------------------------------------------------
 # Area with scan twins

@@ -4,6 +4,15 @@
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
+# Product
+# ----------------------------------------------------------------------
+
+# The released block. A derivative names its own top, outline and
+# figures in a file of its own, which PRODUCT_SETTINGS names and which
+# is read last, here and after the back-end settings.
+set design_top cumbia_pre
+
+# ----------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------
 
@@ -167,4 +176,12 @@ proc read_corners {{corners {ss ff}}} {
         }
         read_liberty -corner $corner $macro_lib
     }
+}
+
+# ----------------------------------------------------------------------
+# Product settings
+# ----------------------------------------------------------------------
+
+if {[info exists ::env(PRODUCT_SETTINGS)] && $::env(PRODUCT_SETTINGS) ne ""} {
+    source $::env(PRODUCT_SETTINGS)
 }
