@@ -310,7 +310,7 @@ handoff: views
 	$(MAKE) check-views check-views-physical
 
 ci: TIMING_DRIVEN = 0
-ci: model-test check-reset-x signoff-bench ci-flow signoff-early eco-ci
+ci: model-test check-reset-x signoff-bench ci-flow signoff-early eco-ci four-ci
 
 # ----------------------------------------------------------------------
 # Model, vectors and local bench
@@ -346,6 +346,9 @@ bench: $(BENCH_OUT)/obj/sim
 
 XCHECK_OUT := build/xcheck
 
+# Defines that select the design under test, none for the block
+XCHECK_DEFINES ?=
+
 # Icarus does not parse the kit model's specify block, so its run-time
 # copy drops it along with the OR of the write.
 $(XCHECK_OUT)/fakeram_256x64.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
@@ -354,7 +357,7 @@ $(XCHECK_OUT)/fakeram_256x64.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256
 
 .PHONY: check-reset-x check-reset-x-fault
 check-reset-x: $(XCHECK_OUT)/fakeram_256x64.v
-	iverilog -g2012 -gno-assertions -o $(XCHECK_OUT)/xcheck -s reset_xcheck \
+	iverilog -g2012 -gno-assertions $(addprefix -D,$(XCHECK_DEFINES)) -o $(XCHECK_OUT)/xcheck -s reset_xcheck \
 	  $(DESIGN_FILES) tb/models/icg_cell_model.v $(XCHECK_OUT)/fakeram_256x64.v checks/reset_xcheck.sv \
 	  2> $(XCHECK_OUT)/build.log || { cat $(XCHECK_OUT)/build.log; exit 1; }
 	vvp -n $(XCHECK_OUT)/xcheck | tee $(XCHECK_OUT)/run.log
@@ -367,7 +370,7 @@ XCHECK_FAULT_SOURCE = $(filter %result_unit.sv,$(DESIGN_FILES))
 check-reset-x-fault: $(XCHECK_OUT)/fakeram_256x64.v
 	@mkdir -p $(XCHECK_OUT)/fault
 	python3 checks/reset_xcheck_fault.py $(XCHECK_FAULT_SOURCE) $(XCHECK_OUT)/fault/result_unit.sv
-	iverilog -g2012 -gno-assertions -o $(XCHECK_OUT)/fault/xcheck -s reset_xcheck \
+	iverilog -g2012 -gno-assertions $(addprefix -D,$(XCHECK_DEFINES)) -o $(XCHECK_OUT)/fault/xcheck -s reset_xcheck \
 	  $(patsubst $(XCHECK_FAULT_SOURCE),$(XCHECK_OUT)/fault/result_unit.sv,$(DESIGN_FILES)) \
 	  tb/models/icg_cell_model.v $(XCHECK_OUT)/fakeram_256x64.v checks/reset_xcheck.sv 2> $(XCHECK_OUT)/fault/build.log
 	vvp -n $(XCHECK_OUT)/fault/xcheck | tee $(XCHECK_OUT)/fault/run.log | tail -n 3

@@ -27,7 +27,9 @@ dbu = block.getDbUnitsPerMicron()
 failures = []
 
 
-def setting(name):
+def setting(name, default=None):
+    if default is not None and design.evalTclString(f"source flow/settings.tcl; info exists {name}") != "1":
+        return default
     return design.evalTclString(f"source flow/settings.tcl; set {name}")
 
 
@@ -156,7 +158,19 @@ for lane, pair in sorted(lanes.items()):
 # Bands of the floorplan between the macros: the middle band between
 # the rows, the west strip west of the fold memories and the east strip
 # east of the sum memories. Each unit's cell centroid must lie where the
-# floorplan puts it.
+# floorplan puts it. A product with other bands names its rules for each
+# unit, and for every lane under "lanes", in the setting floorplan_bands.
+block_bands = """
+    u_sequencer   {middle_band west_of_east_strip}
+    u_acquisition {middle_band west_half}
+    u_config      {middle_band west_of_east_strip}
+    u_pass        {middle_band}
+    u_result      {east_strip}
+    lanes         {row_half}
+"""
+band_rules = {name: rules.split() for name, rules in
+              re.findall(r"(\S+)\s+\{([^{}]*)\}", setting("floorplan_bands", block_bands))}
+
 south_top = max(inst.getBBox().yMax() for pair in lanes.values() for inst in pair.values()
                 if inst.getBBox().yMin() - core.yMin() < m4_pitch)
 north_bottom = min(inst.getBBox().yMin() for pair in lanes.values() for inst in pair.values()
@@ -164,6 +178,14 @@ north_bottom = min(inst.getBBox().yMin() for pair in lanes.values() for inst in 
 west_edge = min(pair["fold"].getBBox().xMin() for pair in lanes.values() if "fold" in pair)
 east_edge = max(pair["sum"].getBBox().xMax() for pair in lanes.values() if "sum" in pair)
 middle = (south_top + north_bottom) / 2
+centre_line = (west_edge + east_edge) / 2
+
+# Lanes in the same place of their rows form a pair, west to east.
+pair_spans = defaultdict(list)
+for lane, pair in lanes.items():
+    pair_spans[lane % per_row] += [inst.getBBox().xMin() for inst in pair.values()]
+    pair_spans[lane % per_row] += [inst.getBBox().xMax() for inst in pair.values()]
+pair_centres = [(min(span) + max(span)) / 2 for _, span in sorted(pair_spans.items())]
 
 unit = unit_map(block)
 sums = defaultdict(lambda: [0, 0.0, 0.0])
@@ -177,24 +199,47 @@ for inst in block.getInsts():
     sums[name][2] += (box.yMin() + box.yMax()) / 2
 centroids = {name: (x / count, y / count) for name, (count, x, y) in sums.items()}
 
-in_band = lambda y: south_top <= y <= north_bottom
-in_west_half = lambda x: x < (west_edge + east_edge) / 2
-bands = {
-    "u_sequencer":   (lambda x, y: in_band(y) and x < east_edge, "in the middle band, west of the east strip"),
-    "u_acquisition": (lambda x, y: in_band(y) and in_west_half(x), "in the middle band, west half"),
-    "u_config":      (lambda x, y: in_band(y) and x < east_edge, "in the middle band, west of the east strip"),
-    "u_pass":        (lambda x, y: in_band(y), "in the middle band"),
-    "u_result":      (lambda x, y: x > east_edge, "in the east strip"),
+# Each rule: its test of a centroid and the words of the plan
+unit_rules = {
+    "middle_band":        (lambda x, y: south_top <= y <= north_bottom, "in the middle band"),
+    "west_of_east_strip": (lambda x, y: x < east_edge, "west of the east strip"),
+    "west_half":          (lambda x, y: x < centre_line, "west half"),
+    "west_side":          (lambda x, y: x < centre_line, "west of the field's centre line"),
+    "between_pairs":      (lambda x, y: pair_centres[0] < x < pair_centres[-1],
+                           "between the west and east pairs' centres"),
+    "east_strip":         (lambda x, y: x > east_edge, "in the east strip"),
 }
-for lane, pair in lanes.items():
+
+
+def lane_rules(lane, pair):
     south = pair["fold"].getBBox().yMin() - core.yMin() < m4_pitch
-    bands[f"g_lane[{lane}].u_lane"] = ((lambda x, y: y < middle) if south else (lambda x, y: y > middle),
-                                      f"in the {'south' if south else 'north'} half, with its memories")
-for name, (rule, where) in sorted(bands.items()):
+    west = lane % per_row == 0
+    return {
+        "row_half":  ((lambda x, y: y < middle) if south else (lambda x, y: y > middle),
+                      f"in the {'south' if south else 'north'} half, with its memories"),
+        "pair_side": ((lambda x, y: x < centre_line) if west else (lambda x, y: x > centre_line),
+                      f"on the {'west' if west else 'east'} side"),
+    }
+
+
+bands = {}
+for name, rules in band_rules.items():
+    known = ("row_half", "pair_side") if name == "lanes" else unit_rules
+    for rule in rules:
+        check(rule in known, f"units: rule {rule} of {name} in floorplan_bands is unknown")
+    if name != "lanes":
+        bands[name] = [unit_rules[rule] for rule in rules if rule in known]
+for lane, pair in lanes.items():
+    if "fold" in pair:
+        rules = lane_rules(lane, pair)
+        bands[f"g_lane[{lane}].u_lane"] = [rules[rule] for rule in band_rules.get("lanes", []) if rule in rules]
+for name, rules in sorted(bands.items()):
     if not check(name in centroids, f"units: no cells of {name}"):
         continue
     x, y = centroids[name]
-    check(rule(x, y), f"units: {name} centroid at ({x / dbu:.1f}, {y / dbu:.1f}) um, planned {where}")
+    where = ", ".join(words for _, words in rules)
+    check(all(test(x, y) for test, _ in rules),
+          f"units: {name} centroid at ({x / dbu:.1f}, {y / dbu:.1f}) um, planned {where}")
 
 # ----------------------------------------------------------------------
 # Pins
@@ -316,6 +361,9 @@ if spare_flops:
 for name in sorted(bands):
     if name in centroids:
         print(f"unit {name:<20} centroid ({centroids[name][0] / dbu:6.1f}, {centroids[name][1] / dbu:6.1f}) um")
+for name in sorted(name for name, rules in band_rules.items() if "west_side" in rules and name in centroids):
+    distance = (west_edge - centroids[name][0]) / dbu
+    print(f"unit {name:<20} {abs(distance):6.1f} um {'west' if distance >= 0 else 'east'} of the macro field's west edge")
 print("note: the scan check traces the chains" if routed else "note: scan chains are not stitched yet and are not checked")
 for failure in failures:
     print(f"FAIL {failure}")

@@ -31,7 +31,7 @@ module reset_xcheck;
   int beats    = 0;
   bit watching = 1'b0;
 
-  cumbia_pre dut (.*);
+  `ifdef CUMBIA_PRE_4LANE cumbia_pre_4lane `else cumbia_pre `endif dut (.*);
 
   always #(PERIOD / 2) clk = ~clk;
 

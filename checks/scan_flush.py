@@ -537,7 +537,7 @@ module scan_flush_tb;
   integer            log;
 
 {declarations}
-  cumbia_pre dut (
+  {top} dut (
 {connections}
   );
 
@@ -585,7 +585,7 @@ def write_testbench(netlist, free, cycles, folder):
             range_text = f"[{width[0]}:{width[1]}] " if width else ""
             declarations.append(f"  wire {range_text}{port}_open;")
             connections.append(f"    .{port}({port}_open)")
-    text = TESTBENCH.format(width=position - 1, last=cycles - 1, half=PERIOD_NS // 2,
+    text = TESTBENCH.format(top=netlist.top, width=position - 1, last=cycles - 1, half=PERIOD_NS // 2,
                             sample=PERIOD_NS // 2 - 1, rise=1,
                             declarations="\n".join(declarations), connections=",\n".join(connections),
                             stimulus_file=f"{folder}/stimulus.txt", output_file=f"{folder}/scan_out.txt")

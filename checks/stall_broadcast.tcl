@@ -45,6 +45,18 @@ set fields   {slew capacitance fanout input_pin net}
 set summary  {}
 set failed   0
 
+# Worst path, endpoint count and misses of one path per endpoint
+proc endpoint_summary {ends} {
+    set failing 0
+    foreach end $ends {
+        if {[get_property $end slack] < 0} {
+            incr failing
+        }
+    }
+    set worst [lindex $ends 0]
+    return [list $worst [get_property $worst slack] [llength $ends] $failing]
+}
+
 foreach {check delay} {setup max hold min} {
     set report_file $report_dir/stall_broadcast_${corner}_$check.rpt
 
@@ -56,15 +68,9 @@ foreach {check delay} {setup max hold min} {
         set failed 1
         continue
     }
-    set failing 0
-    foreach end $ends {
-        if {[get_property $end slack] < 0} {
-            incr failing
-        }
-    }
-    set worst [lindex $ends 0]
+    lassign [endpoint_summary $ends] worst slack count failing
     set line [format "%s %s %-5s worst %+7.1f ps, %5d endpoints, %4d failing, from %s to %s" \
-                  $group $corner $check [get_property $worst slack] [llength $ends] $failing \
+                  $group $corner $check $slack $count $failing \
                   [get_full_name [get_property $worst startpoint]] \
                   [get_full_name [get_property $worst endpoint]]]
     lappend summary $line
@@ -82,6 +88,41 @@ foreach {check delay} {setup max hold min} {
         -endpoint_path_count 1 -format summary >> $report_file
     report_checks -path_group $group -path_delay $delay -group_path_count 3 \
         -endpoint_path_count 1 -format full_clock_expanded -fields $fields -digits 1 >> $report_file
+}
+
+# ----------------------------------------------------------------------
+# Freeze paths
+# ----------------------------------------------------------------------
+
+# The freezes are judged by the paths that start at their registers,
+# since the group's worst path lies inside a lane's butterfly.
+set freeze_registers {u_result.ready_freeze_reg u_acquisition.gap_freeze_n_reg}
+foreach register $freeze_registers {
+    set cells [get_cells -quiet $register]
+    if {![llength $cells]} {
+        puts "STALL_BROADCAST ERROR: no freeze register $register"
+        set failed 1
+        continue
+    }
+    foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths -from $cells -path_delay $delay -sort_by_slack \
+                      -group_path_count 1000000 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            puts "STALL_BROADCAST ERROR: no $check path from $register at $corner"
+            set failed 1
+            continue
+        }
+        lassign [endpoint_summary $ends] worst slack count failing
+        lappend summary [format "freeze %s %s %-5s worst %+7.1f ps, %5d endpoints, %4d failing, to %s" \
+                             $register $corner $check $slack $count $failing \
+                             [get_full_name [get_property $worst endpoint]]]
+        set report_file $report_dir/freeze_${corner}_$check.rpt
+        set out [open $report_file [expr {[file exists $report_file] && $register ne [lindex $freeze_registers 0] ? "a" : "w"}]]
+        puts $out "Paths from $register, mode func, corner $corner, $check"
+        close $out
+        report_checks -from $cells -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+            -format full_clock_expanded -fields $fields -digits 1 >> $report_file
+    }
 }
 
 set out [open $report_dir/stall_broadcast_$corner.txt w]

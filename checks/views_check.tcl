@@ -197,13 +197,13 @@ if {$side ne "view"} {
     read_spef $source_dir/6_final.spef
 } else {
     read_lef $tech_lef
-    read_lef $views_dir/cumbia_pre.lef
-    read_liberty -max $views_dir/cumbia_pre_$corner.lib
-    read_liberty -min $views_dir/cumbia_pre_${corner}_early.lib
+    read_lef $views_dir/$design_top.lef
+    read_liberty -max $views_dir/${design_top}_$corner.lib
+    read_liberty -min $views_dir/${design_top}_${corner}_early.lib
 
     # One-instance top, written from the abstract's signal pins
     set buses {}
-    foreach mterm [[[ord::get_db] findMaster cumbia_pre] getMTerms] {
+    foreach mterm [[[ord::get_db] findMaster $design_top] getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} continue
         set name [$mterm getName]
         set width 0
@@ -222,16 +222,16 @@ if {$side ne "view"} {
         lappend declarations "  [dict get $port direction] $range$name;"
         lappend connections "    .$name\($name\)"
     }
-    set wrapper $check_dir/cumbia_pre_top.v
+    set wrapper $check_dir/${design_top}_top.v
     set file [open $wrapper w]
-    puts $file "module cumbia_pre_top ([join [dict keys $buses] {, }]);"
+    puts $file "module ${design_top}_top ([join [dict keys $buses] {, }]);"
     puts $file [join $declarations \n]
-    puts $file "  cumbia_pre u_block (\n[join $connections ",\n"]\n  );"
+    puts $file "  $design_top u_block (\n[join $connections ",\n"]\n  );"
     puts $file "endmodule"
     close $file
 
     read_verilog $wrapper
-    link_design cumbia_pre_top
+    link_design ${design_top}_top
 }
 
 # ----------------------------------------------------------------------
@@ -257,7 +257,7 @@ switch $side {
         set_output_delay 0 -clock clk $outputs
     }
     handoff {
-        read_sdc $views_dir/cumbia_pre_$::env(CHECK_MODE)_$corner.sdc
+        read_sdc $views_dir/${design_top}_$::env(CHECK_MODE)_$corner.sdc
     }
     default {
         error "views_check.tcl: unknown side $side"

@@ -9,7 +9,7 @@ set views_dir    $::env(VIEWS_OUT)
 set check_dir    $::env(CHECK_DIR)
 set_thread_count $::env(VIEWS_THREADS)
 
-set abstract     $views_dir/cumbia_pre.lef
+set abstract     $views_dir/$design_top.lef
 set orientations $::env(CHECK_ORIENTATIONS)
 
 proc overlap {a b} {
@@ -37,17 +37,17 @@ if {$part in $orientations} {
         read_lef $lef
     }
     read_lef $abstract
-    set master [[ord::get_db] findMaster cumbia_pre]
+    set master [[ord::get_db] findMaster $design_top]
     if {$master eq "NULL" || [$master getType] ne "BLOCK"} {
-        error "views_physical.tcl: $abstract holds no BLOCK cumbia_pre"
+        error "views_physical.tcl: $abstract holds no BLOCK $design_top"
     }
 
     set wrapper $check_dir/top_$part.v
     set file [open $wrapper w]
-    puts $file "module cumbia_pre_top ();\n  cumbia_pre u_block ();\nendmodule"
+    puts $file "module ${design_top}_top ();\n  $design_top u_block ();\nendmodule"
     close $file
     read_verilog $wrapper
-    link_design cumbia_pre_top
+    link_design ${design_top}_top
 
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -387,7 +387,7 @@ if {[file exists $abstract]} {
     close $file
 }
 if {$outline_area eq "" || ![llength $lef_pins]} {
-    fail "abstract: no SIZE or no signal pin read from cumbia_pre.lef"
+    fail "abstract: no SIZE or no signal pin read from $design_top.lef"
 }
 
 # ----------------------------------------------------------------------

@@ -1,19 +1,19 @@
 {
   "top": "cumbia_pre",
   "files": [
-    "build/eco/source/rtl/cumbia_pre_pkg.sv",
-    "build/eco/source/rtl/prefix_adder.sv",
-    "build/eco/source/rtl/clock_gate.sv",
-    "build/eco/source/rtl/reset_synchronizer.sv",
-    "build/eco/source/rtl/sram_256x64.sv",
-    "build/eco/source/rtl/phase_lane.sv",
-    "build/eco/source/rtl/transform_sequencer.sv",
-    "build/eco/source/rtl/acquisition_port.sv",
-    "build/eco/source/rtl/pass_through.sv",
-    "build/eco/source/rtl/pattern_lock.sv",
-    "build/eco/source/rtl/config_registers.sv",
-    "build/eco/source/rtl/result_unit.sv",
-    "build/eco/source/rtl/cumbia_pre.sv"
+    "eco/source/rtl/cumbia_pre_pkg.sv",
+    "eco/source/rtl/prefix_adder.sv",
+    "eco/source/rtl/clock_gate.sv",
+    "eco/source/rtl/reset_synchronizer.sv",
+    "eco/source/rtl/sram_256x64.sv",
+    "eco/source/rtl/phase_lane.sv",
+    "eco/source/rtl/transform_sequencer.sv",
+    "eco/source/rtl/acquisition_port.sv",
+    "eco/source/rtl/pass_through.sv",
+    "eco/source/rtl/pattern_lock.sv",
+    "eco/source/rtl/config_registers.sv",
+    "eco/source/rtl/result_unit.sv",
+    "eco/source/rtl/cumbia_pre.sv"
   ],
   "inc": [],
   "clocks": [
@@ -31,30 +31,30 @@
   "bench": {
     "top": "cumbia_pre_tb",
     "files": [
-      "build/eco/source/tb/cumbia_pre_tb.sv"
+      "eco/source/tb/cumbia_pre_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/source/tests/cases"
+      "eco/source/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload +cases=build/eco/source/tests/cases/",
-      "+case=stalls +seed=1 +gaps=30 +ready=random +cases=build/eco/source/tests/cases/",
-      "+case=stalls +seed=2 +gaps=60 +ready=random +ready_low=50 +ready_burst=8 +inject=23 +cases=build/eco/source/tests/cases/",
-      "+case=n256 +ready=sweep +cases=build/eco/source/tests/cases/",
-      "+case=extremes +gap_pairs +ready=sweep +inject=37 +cases=build/eco/source/tests/cases/",
-      "+case=crosstalk +ready=sweep +inject=13 +cases=build/eco/source/tests/cases/",
-      "+case=lock +seed=4 +gaps=20 +ready=random +cases=build/eco/source/tests/cases/",
-      "+case=reads +overflow +cases=build/eco/source/tests/cases/",
-      "+case=reset +reset=quiet +cases=build/eco/source/tests/cases/",
-      "+case=reset +reset=traffic +seed=6 +ready=random +ready_low=50 +ready_burst=4 +cases=build/eco/source/tests/cases/",
-      "+case=n1 +seed=7 +ready=random +ready_low=40 +ready_burst=12 +inject=11 +cases=build/eco/source/tests/cases/",
-      "+case=phases +seed=8 +ready=wait +cases=build/eco/source/tests/cases/"
+      "+case=workload +cases=eco/source/tests/cases/",
+      "+case=stalls +seed=1 +gaps=30 +ready=random +cases=eco/source/tests/cases/",
+      "+case=stalls +seed=2 +gaps=60 +ready=random +ready_low=50 +ready_burst=8 +inject=23 +cases=eco/source/tests/cases/",
+      "+case=n256 +ready=sweep +cases=eco/source/tests/cases/",
+      "+case=extremes +gap_pairs +ready=sweep +inject=37 +cases=eco/source/tests/cases/",
+      "+case=crosstalk +ready=sweep +inject=13 +cases=eco/source/tests/cases/",
+      "+case=lock +seed=4 +gaps=20 +ready=random +cases=eco/source/tests/cases/",
+      "+case=reads +overflow +cases=eco/source/tests/cases/",
+      "+case=reset +reset=quiet +cases=eco/source/tests/cases/",
+      "+case=reset +reset=traffic +seed=6 +ready=random +ready_low=50 +ready_burst=4 +cases=eco/source/tests/cases/",
+      "+case=n1 +seed=7 +ready=random +ready_low=40 +ready_burst=12 +inject=11 +cases=eco/source/tests/cases/",
+      "+case=phases +seed=8 +ready=wait +cases=eco/source/tests/cases/"
     ]
   },
-  "spec": "build/eco/source/doc/specification.rst",
-  "model": "build/eco/source/model/cumbia_pre_model.py",
+  "spec": "eco/source/doc/specification.rst",
+  "model": "eco/source/model/cumbia_pre_model.py",
   "macros": [
     "fakeram_256x64"
   ],

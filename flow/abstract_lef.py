@@ -9,7 +9,7 @@ import sys
 
 import klayout.db as db
 
-raw_path, out_path, depth_text = sys.argv[1:4]
+raw_path, out_path, depth_text, cell_name = sys.argv[1:5]
 
 # Only the planted fault of the physical views check sets this.
 fault = os.environ.get("ABSTRACT_FAULT", "")
@@ -286,8 +286,12 @@ outline = db.Region(db.Box(0, 0, width, height))
 approaches = {}
 for number, (name, layer, rect) in enumerate(signal_shapes):
     footprint = db.Region(db.Box(*rect))
-    footprint.insert([db.Box(*piece) for piece in port_shapes[number]])
-    footprint.insert([db.Box(*obstructions[index][1]) for index, owner in claimed.items() if owner == name])
+    # One box at a time, since KLayout can't pick an overload for an empty list
+    for piece in port_shapes[number]:
+        footprint.insert(db.Box(*piece))
+    for index, owner in claimed.items():
+        if owner == name:
+            footprint.insert(db.Box(*obstructions[index][1]))
     level = stack.index(layer)
     for neighbour in stack[max(level - 1, 0):level + 2]:
         approaches.setdefault(neighbour, db.Region()).insert(footprint)
@@ -331,7 +335,7 @@ for layer, region in shapes.items():
 
 keepout_text = "with the pin keep-outs obstructed as a planted fault" if fault else "without the pin keep-outs"
 with open(out_path, "w") as out:
-    out.write("# Abstract of cumbia_pre, generated from the final database by flow/views.tcl\n")
+    out.write(f"# Abstract of {cell_name}, generated from the final database by flow/views.tcl\n")
     out.write("# and flow/abstract_lef.py. Obstructions are the block's own shapes merged by layer,\n")
     out.write("# with the gaps of M1 to M7 closed clear of the pin approaches. They are\n")
     out.write(f"# cut at the pins, {keepout_text}, {lef_number(depth)} um deep. Each signal\n")

@@ -44,7 +44,8 @@ for inst in block.getInsts():
     elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER"):
         boxes[unit.get(inst.getName(), "top")].append(microns(inst.getBBox()))
 
-picture = {"die": microns(block.getDieArea()), "core": microns(block.getCoreArea()), "boxes": boxes}
+picture = {"top": block.getName(), "die": microns(block.getDieArea()), "core": microns(block.getCoreArea()),
+           "boxes": boxes}
 
 # ----------------------------------------------------------------------
 # Changes against the base

@@ -31,7 +31,7 @@ colors = {
 
 layout = db.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("cumbia_pre")
+top = layout.create_cell(data["top"])
 die = data["die"]
 outline = layout.layer(0, 0)
 top.shapes(outline).insert(db.DBox(*die))

@@ -21,9 +21,9 @@ if {$corner eq "abstract"} {
     # signal pin's own wire, and it writes the pin keep-outs as
     # obstructions. abstract_lef.py cuts the obstructions at the pins,
     # joins each pin's own wire to its pin and leaves the keep-outs out.
-    set raw_lef $views_dir/cumbia_pre.lef.raw
+    set raw_lef $views_dir/$design_top.lef.raw
     write_abstract_lef -bloat_factor 0 $raw_lef
-    exec python3 flow/abstract_lef.py $raw_lef $views_dir/cumbia_pre.lef $pin_keepout_depth >@ stdout
+    exec python3 flow/abstract_lef.py $raw_lef $views_dir/$design_top.lef $pin_keepout_depth $design_top >@ stdout
     file delete $raw_lef
     exit
 }
@@ -45,8 +45,8 @@ read_spef $source_dir/6_final.spef
 set ::clock_tree_built 1
 read_sdc flow/views.sdc
 
-set late_view $views_dir/cumbia_pre_$corner.lib
-write_timing_model -library_name cumbia_pre_$corner -cell_name cumbia_pre $late_view
+set late_view $views_dir/${design_top}_$corner.lib
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $late_view
 
 # ----------------------------------------------------------------------
 # Supply pins and outline area
@@ -192,6 +192,6 @@ foreach line $late_lines {
     lappend early_lines $line
 }
 
-set file [open $views_dir/cumbia_pre_${corner}_early.lib w]
+set file [open $views_dir/${design_top}_${corner}_early.lib w]
 puts $file [join $early_lines \n]
 close $file

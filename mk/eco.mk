@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 ECO_OUT     := build/eco
-ECO_SOURCE  := $(ECO_OUT)/source
+ECO_SOURCE  := eco/source
 ECO_STAMPS  := $(ECO_OUT)/stamps
 ECO_DESIGN  := eco/design.json
 ECO_CONFIG  := signoff/cumbia_pre_eco.toml
@@ -20,24 +20,34 @@ ECO_COPIED := rtl model tb tests doc
 # ----------------------------------------------------------------------
 
 # The copy is made again when a patch or a copied file changes, and its
-# cases come from the patched model.
-$(ECO_STAMPS)/source.hash: FORCE
+# cases come from the patched model. It lies inside the checkout, as the
+# derivative's does, so that synthesis reads the same paths everywhere.
+# $(call source_hash,PATCHES) and $(call patched_copy,FOLDER,PATCHES,NAME)
+define source_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(wildcard $(ECO_PATCHES)); find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum; } > $@.new
+	@{ sha256sum $(1); find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO_COPIED) $(1)/
+	@for patch in $(2); do \
+	  test -f $$patch || { echo "$(3): $$patch is missing"; exit 1; }; \
+	  echo "$(3): applying $$patch"; \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+	done
+	find $(1) -name '*.rej' -o -name '*.orig' | grep -q . && { echo "$(3): rejects left"; exit 1; } || true
+	python3 $(1)/model/generate_cases.py --out $(1)/tests/cases
+	touch $@
+endef
+
+$(ECO_STAMPS)/source.hash: FORCE
+	$(call source_hash,$(wildcard $(ECO_PATCHES)))
 
 $(ECO_SOURCE)/applied: $(ECO_STAMPS)/source.hash
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  test -f $$patch || { echo "eco: $$patch is missing"; exit 1; }; \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
-	done
-	find $(ECO_SOURCE) -name '*.rej' -o -name '*.orig' | grep -q . && { echo "eco: rejects left"; exit 1; } || true
-	python3 $(ECO_SOURCE)/model/generate_cases.py --out $(ECO_SOURCE)/tests/cases
-	touch $@
+	$(call patched_copy,$(ECO_SOURCE),$(ECO_PATCHES),eco)
 
 eco-source: $(ECO_SOURCE)/applied
 

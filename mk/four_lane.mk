@@ -21,27 +21,25 @@ FOUR_PATCHES = $(ECO_PATCHES) $(sort $(wildcard $(FOUR_DIR)/patches/*.patch))
 .PHONY: four-source four-model-test
 
 $(FOUR_STAMPS)/source.hash: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(FOUR_PATCHES); find $(ECO_COPIED) -type f | LC_ALL=C sort | xargs sha256sum; } > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	$(call source_hash,$(FOUR_PATCHES))
 
 $(FOUR_SOURCE)/applied: $(FOUR_STAMPS)/source.hash
-	rm -rf $(FOUR_SOURCE)
-	mkdir -p $(FOUR_SOURCE)
-	cp -r $(ECO_COPIED) $(FOUR_SOURCE)/
-	@for patch in $(FOUR_PATCHES); do \
-	  test -f $$patch || { echo "four-lane: $$patch is missing"; exit 1; }; \
-	  echo "four-lane: applying $$patch"; \
-	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(FOUR_SOURCE) < $$patch || exit 1; \
-	done
-	find $(FOUR_SOURCE) -name '*.rej' -o -name '*.orig' | grep -q . && { echo "four-lane: rejects left"; exit 1; } || true
-	python3 $(FOUR_SOURCE)/model/generate_cases.py --out $(FOUR_SOURCE)/tests/cases
-	touch $@
+	$(call patched_copy,$(FOUR_SOURCE),$(FOUR_PATCHES),four-lane)
 
 four-source: $(FOUR_SOURCE)/applied
 
 four-model-test: $(FOUR_SOURCE)/applied
 	python3 -m unittest discover -s $(FOUR_SOURCE)/model -p 'test_*.py'
+
+# A planted fault is one more patch on the patched copy. The marker goes,
+# so that the next make of the copy starts clean.
+FOUR_FAULT ?=
+
+.PHONY: four-fault
+four-fault: $(FOUR_SOURCE)/applied
+	@test -f "$(FOUR_FAULT)" || { echo "four-fault: no fault patch '$(FOUR_FAULT)'"; exit 1; }
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(FOUR_SOURCE) < $(FOUR_FAULT)
+	rm -f $(FOUR_SOURCE)/applied
 
 # ----------------------------------------------------------------------
 # Flow
@@ -56,3 +54,14 @@ FOUR_STAGES := synth floorplan pdn place gates spares tree scan cts global-route
 .PHONY: $(addprefix four-,$(FOUR_STAGES))
 $(addprefix four-,$(FOUR_STAGES)): four-%: $(FOUR_SOURCE)/applied
 	$(MAKE) --no-print-directory $* $(FOUR_VARS)
+
+# ----------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------
+
+# The derivative's sources, bench and constraints on its synthesized
+# netlist, at every landing
+.PHONY: four-ci
+four-ci: four-synth
+	signoff run $(FOUR_CONFIG) --only lock,design,bench --out build/signoff/four_ci
+	signoff run $(FOUR_CONFIG) --early $(FOUR_FLOW)/1_synth.v

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 SCAN_NETLIST     ?= $(FLOW_OUT)/6_final.v
-SCAN_DESCRIPTION ?= $(VIEWS_OUT)/cumbia_pre.scandef
+SCAN_DESCRIPTION ?= $(VIEWS_OUT)/$(VIEWS_CELL).scandef
 SCAN_OUT         ?= build/scanflush
 SCAN_FAULTS      := swap enable
 

@@ -3,6 +3,7 @@
 # Hand-off views of the final block and their check
 # ----------------------------------------------------------------------
 
+VIEWS_CELL     ?= $(TOP)
 VIEWS_SOURCE   ?= $(FLOW_OUT)
 VIEWS_OUT      ?= $(FLOW_OUT)/views
 VIEWS_THREADS  ?= 2
@@ -11,12 +12,12 @@ VIEWS_MODES    := func shift
 VIEWS_OPENROAD := openroad -exit -no_init -threads $(VIEWS_THREADS)
 
 # Hand-off SDCs, one for each mode and corner
-VIEWS_SDC := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),cumbia_pre_$(mode)_$(corner).sdc))
+VIEWS_SDC := $(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_MODES),$(VIEWS_CELL)_$(mode)_$(corner).sdc))
 
-VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),cumbia_pre_$(corner).lib cumbia_pre_$(corner)_early.lib)
+VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CELL)_$(corner).lib $(VIEWS_CELL)_$(corner)_early.lib)
 
-VIEWS_FILES := cumbia_pre.lef $(VIEWS_LIBS) cumbia_pre.v cumbia_pre.spef cumbia_pre.gds cumbia_pre.scandef \
-  $(VIEWS_SDC)
+VIEWS_FILES := $(VIEWS_CELL).lef $(VIEWS_LIBS) $(VIEWS_CELL).v $(VIEWS_CELL).spef $(VIEWS_CELL).gds \
+  $(VIEWS_CELL).scandef $(VIEWS_SDC)
 
 VIEWS_ENV := VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_THREADS=$(VIEWS_THREADS)
 
@@ -28,49 +29,49 @@ VIEWS_ENV := VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_OUT) VIEWS_THREADS=$
   check-views-fault-shift
 views: $(VIEWS_OUT)/manifest.sha256
 
-$(VIEWS_OUT)/cumbia_pre.lef: $(VIEWS_SOURCE)/6_final.odb flow/views.tcl flow/abstract_lef.py flow/settings.tcl
+$(VIEWS_OUT)/$(VIEWS_CELL).lef: $(VIEWS_SOURCE)/6_final.odb flow/views.tcl flow/abstract_lef.py $(SETTINGS)
 	@mkdir -p $(@D)
 	$(call run,env $(VIEWS_ENV) VIEWS_CORNER=abstract $(VIEWS_OPENROAD) flow/views.tcl,views_abstract)
 
 # The late and the early model of a corner come from one session.
 define views_corner
-$(VIEWS_OUT)/cumbia_pre_$(1).lib $(VIEWS_OUT)/cumbia_pre_$(1)_early.lib &: \
-  $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/views.tcl flow/views.sdc flow/settings.tcl
+$(VIEWS_OUT)/$(VIEWS_CELL)_$(1).lib $(VIEWS_OUT)/$(VIEWS_CELL)_$(1)_early.lib &: \
+  $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/views.tcl flow/views.sdc $(SETTINGS)
 	@mkdir -p $$(@D)
 	$$(call run,env $$(VIEWS_ENV) VIEWS_CORNER=$(1) $$(VIEWS_OPENROAD) flow/views.tcl,views_$(1))
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
 
-$(VIEWS_OUT)/cumbia_pre_%.sdc: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/handoff_sdc.tcl \
-  flow/settings.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_OUT)/$(VIEWS_CELL)_%.sdc: $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/handoff_sdc.tcl \
+  $(SETTINGS) $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
 	$(call run,env $(VIEWS_ENV) VIEWS_MODE=$(word 1,$(subst _, ,$*)) VIEWS_CORNER=$(word 2,$(subst _, ,$*)) \
 	  HANDOFF_SDC=$@ $(VIEWS_OPENROAD) flow/handoff_sdc.tcl,handoff_sdc_$*)
 
 # Each timing session waits for the one before it, so that with the
 # abstract no more than two sessions run at once.
-VIEWS_SESSIONS := $(foreach corner,$(VIEWS_CORNERS),cumbia_pre_$(corner).lib \
-  $(foreach mode,$(VIEWS_MODES),cumbia_pre_$(mode)_$(corner).sdc))
+VIEWS_SESSIONS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CELL)_$(corner).lib \
+  $(foreach mode,$(VIEWS_MODES),$(VIEWS_CELL)_$(mode)_$(corner).sdc))
 views_after = $(eval $(VIEWS_OUT)/$(word 1,$(1)): | $(VIEWS_OUT)/$(word 2,$(1)))
 $(foreach pair,$(join $(wordlist 2,$(words $(VIEWS_SESSIONS)),$(VIEWS_SESSIONS)),$(addprefix :,$(VIEWS_SESSIONS))),\
   $(if $(filter :%,$(pair)),,$(call views_after,$(subst :, ,$(pair)))))
 
-$(VIEWS_OUT)/cumbia_pre.v: $(VIEWS_SOURCE)/6_final.v
+$(VIEWS_OUT)/$(VIEWS_CELL).v: $(VIEWS_SOURCE)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_OUT)/cumbia_pre.spef: $(VIEWS_SOURCE)/6_final.spef
+$(VIEWS_OUT)/$(VIEWS_CELL).spef: $(VIEWS_SOURCE)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_OUT)/cumbia_pre.gds: $(VIEWS_SOURCE)/6_final.gds
+$(VIEWS_OUT)/$(VIEWS_CELL).gds: $(VIEWS_SOURCE)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 .PHONY: scan-description
-scan-description: $(VIEWS_OUT)/cumbia_pre.scandef
+scan-description: $(VIEWS_OUT)/$(VIEWS_CELL).scandef
 
-$(VIEWS_OUT)/cumbia_pre.scandef: $(VIEWS_SOURCE)/6_final.odb flow/scan_description.py
+$(VIEWS_OUT)/$(VIEWS_CELL).scandef: $(VIEWS_SOURCE)/6_final.odb flow/scan_description.py
 	@mkdir -p $(@D)
 	$(call run,$(OPENROAD_PYTHON) flow/scan_description.py $< $@,views_scandef)
 
@@ -93,7 +94,7 @@ VIEWS_CHECK_CORNERS ?= $(VIEWS_CORNERS)
 VIEWS_CHECK_MODES   ?= $(VIEWS_MODES)
 
 # Sign-off run whose per-path port figures the hand-off SDCs must give
-SIGNOFF_TIMING ?= build/signoff/cumbia_pre/timing
+SIGNOFF_TIMING ?= build/signoff/$(VIEWS_CELL)/timing
 
 views_session = env $(VIEWS_ENV) CHECK_SIDE=$(1) CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_DIR=$(VIEWS_CHECK) \
   SIGNOFF_TIMING=$(SIGNOFF_TIMING) \
@@ -147,28 +148,29 @@ check-views-fault: check-views-fault-corner check-views-fault-early check-views-
 # The SS views and the func SDC at SS are those of FF.
 check-views-fault-corner:
 	$(views_fault_copy)
-	rm $(VIEWS_FAULT)/cumbia_pre_SS.lib $(VIEWS_FAULT)/cumbia_pre_SS_early.lib $(VIEWS_FAULT)/cumbia_pre_func_SS.sdc
-	cp $(VIEWS_OUT)/cumbia_pre_FF.lib $(VIEWS_FAULT)/cumbia_pre_SS.lib
-	cp $(VIEWS_OUT)/cumbia_pre_FF_early.lib $(VIEWS_FAULT)/cumbia_pre_SS_early.lib
-	cp $(VIEWS_OUT)/cumbia_pre_func_FF.sdc $(VIEWS_FAULT)/cumbia_pre_func_SS.sdc
+	rm $(VIEWS_FAULT)/$(VIEWS_CELL)_SS.lib $(VIEWS_FAULT)/$(VIEWS_CELL)_SS_early.lib \
+	  $(VIEWS_FAULT)/$(VIEWS_CELL)_func_SS.sdc
+	cp $(VIEWS_OUT)/$(VIEWS_CELL)_FF.lib $(VIEWS_FAULT)/$(VIEWS_CELL)_SS.lib
+	cp $(VIEWS_OUT)/$(VIEWS_CELL)_FF_early.lib $(VIEWS_FAULT)/$(VIEWS_CELL)_SS_early.lib
+	cp $(VIEWS_OUT)/$(VIEWS_CELL)_func_FF.sdc $(VIEWS_FAULT)/$(VIEWS_CELL)_func_SS.sdc
 	$(call views_fault_run,func)
 
 # The early SS view holds the late arcs, as the model writer gives them.
 check-views-fault-early:
 	$(views_fault_copy)
-	rm $(VIEWS_FAULT)/cumbia_pre_SS_early.lib
-	sed 's/^library (cumbia_pre_SS)/library (cumbia_pre_SS_early)/' $(VIEWS_OUT)/cumbia_pre_SS.lib \
-	  > $(VIEWS_FAULT)/cumbia_pre_SS_early.lib
+	rm $(VIEWS_FAULT)/$(VIEWS_CELL)_SS_early.lib
+	sed 's/^library ($(VIEWS_CELL)_SS)/library ($(VIEWS_CELL)_SS_early)/' $(VIEWS_OUT)/$(VIEWS_CELL)_SS.lib \
+	  > $(VIEWS_FAULT)/$(VIEWS_CELL)_SS_early.lib
 	$(call views_fault_run,)
 
 # The shift SDC at SS holds scan inputs 20.7 ps later than the sign-off,
 # as release 1.0's did.
 check-views-fault-shift:
 	$(views_fault_copy)
-	rm $(VIEWS_FAULT)/cumbia_pre_shift_SS.sdc
+	rm $(VIEWS_FAULT)/$(VIEWS_CELL)_shift_SS.sdc
 	awk '/^set_input_delay .* -min .*scan_in/ { $$5 = sprintf("%.3f", $$5 + 20.7) } { print }' \
-	  $(VIEWS_OUT)/cumbia_pre_shift_SS.sdc > $(VIEWS_FAULT)/cumbia_pre_shift_SS.sdc
-	! cmp -s $(VIEWS_OUT)/cumbia_pre_shift_SS.sdc $(VIEWS_FAULT)/cumbia_pre_shift_SS.sdc
+	  $(VIEWS_OUT)/$(VIEWS_CELL)_shift_SS.sdc > $(VIEWS_FAULT)/$(VIEWS_CELL)_shift_SS.sdc
+	! cmp -s $(VIEWS_OUT)/$(VIEWS_CELL)_shift_SS.sdc $(VIEWS_FAULT)/$(VIEWS_CELL)_shift_SS.sdc
 	$(call views_fault_run,shift)
 
 # ----------------------------------------------------------------------
@@ -220,37 +222,41 @@ check-views-physical-fault: check-views-physical-fault-pin check-views-physical-
 # An obstruction on its own layer over one signal pin
 check-views-physical-fault-pin:
 	$(views_fault_copy)
-	rm $(VIEWS_FAULT)/cumbia_pre.lef
+	rm $(VIEWS_FAULT)/$(VIEWS_CELL).lef
 	awk -v pin='$(VIEWS_FAULT_PIN)' '$$1 == "PIN" { inside = ($$2 == pin) } \
 	  inside && $$1 == "LAYER" { layer = $$2 } inside && $$1 == "RECT" { rect = $$0; inside = 0 } \
 	  { print } $$0 == "  OBS" { print "    LAYER " layer " ;"; print rect } \
-	  END { if (rect == "") exit 1 }' $(VIEWS_OUT)/cumbia_pre.lef > $(VIEWS_FAULT)/cumbia_pre.lef
+	  END { if (rect == "") exit 1 }' $(VIEWS_OUT)/$(VIEWS_CELL).lef > $(VIEWS_FAULT)/$(VIEWS_CELL).lef
 	$(views_physical_fault_run)
 
 # The whole-layer M9 obstruction of release 1.0, over the supply straps
 check-views-physical-fault-supply:
 	$(views_fault_copy)
-	rm $(VIEWS_FAULT)/cumbia_pre.lef
+	rm $(VIEWS_FAULT)/$(VIEWS_CELL).lef
 	awk '$$1 == "SIZE" { width = $$2; height = $$4 } { print } \
 	  $$0 == "  OBS" { print "    LAYER M9 ;"; print "     RECT  0 0 " width " " height " ;" }' \
-	  $(VIEWS_OUT)/cumbia_pre.lef > $(VIEWS_FAULT)/cumbia_pre.lef
+	  $(VIEWS_OUT)/$(VIEWS_CELL).lef > $(VIEWS_FAULT)/$(VIEWS_CELL).lef
 	$(views_physical_fault_run)
 
-# The SS view with the cell area that the model writer gives
+# The SS view with the cell area that the model writer gives (um2),
+# the block's unless the product sets its own
+VIEWS_FAULT_AREA ?= 10335.244
+
 check-views-physical-fault-area:
 	$(views_fault_copy)
-	rm $(VIEWS_FAULT)/cumbia_pre_SS.lib
-	sed 's/^\(\s*area : \).*/\110335.244;/' $(VIEWS_OUT)/cumbia_pre_SS.lib > $(VIEWS_FAULT)/cumbia_pre_SS.lib
+	rm $(VIEWS_FAULT)/$(VIEWS_CELL)_SS.lib
+	sed 's/^\(\s*area : \).*/\1$(VIEWS_FAULT_AREA);/' $(VIEWS_OUT)/$(VIEWS_CELL)_SS.lib \
+	  > $(VIEWS_FAULT)/$(VIEWS_CELL)_SS.lib
 	$(views_physical_fault_run)
 
 # The abstract written again from the same database with the pin
 # keep-out boxes obstructed, as the writer gives them
 check-views-physical-fault-keepout:
 	$(views_fault_copy)
-	rm $(VIEWS_FAULT)/cumbia_pre.lef
+	rm $(VIEWS_FAULT)/$(VIEWS_CELL).lef
 	env VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_OUT=$(VIEWS_FAULT) VIEWS_THREADS=$(VIEWS_THREADS) VIEWS_CORNER=abstract \
 	  ABSTRACT_FAULT=keepout $(VIEWS_OPENROAD) flow/views.tcl > $(VIEWS_FAULT)/abstract.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_FAULT)/abstract.log; exit 1; }
 	grep -q 'keep-out boxes of .* obstructed' $(VIEWS_FAULT)/abstract.log
-	! cmp -s $(VIEWS_OUT)/cumbia_pre.lef $(VIEWS_FAULT)/cumbia_pre.lef
+	! cmp -s $(VIEWS_OUT)/$(VIEWS_CELL).lef $(VIEWS_FAULT)/$(VIEWS_CELL).lef
 	$(views_physical_fault_run)

@@ -44,7 +44,7 @@ after the flow's 3,148 s.
 The frozen design's RTL and scripts are as in release 1.1, so `make`
 still builds release 1.1 from its RTL (RTL frozen at commit a822eea).
 The RTL, model, testbench, cases and documents of release 1.2 are
-patches in `eco/` that make applies to a copy under `build/eco/source`,
+patches in `eco/` that make applies to a copy under `eco/source`,
 and `signoff/cumbia_pre_eco.toml` is the ECO's sign-off configuration.
 
 ### Base database
