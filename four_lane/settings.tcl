@@ -17,3 +17,31 @@ set design_top cumbia_pre_4lane
 # 160.380 um.
 set core_rows        578
 set core_sites       3613
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The configuration registers and pattern lock get control clusters too,
+# which the block leaves out.
+set spare_units "lane datapath sequencer control result control config control lock control"
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# Unit bands of the floorplan check. Lanes 0 and 2 are the west pair and
+# 1 and 3 the east pair. The acquisition port and pattern lock take the
+# west of the field. The configuration registers drive 479 loads in the
+# result unit and settle in the middle band east of the centre line, so
+# they are held west of the east strip, as in the block (run
+# four-place-02).
+set floorplan_bands {
+    u_sequencer   {middle_band between_pairs}
+    u_acquisition {west_side}
+    u_lock        {west_side}
+    u_config      {middle_band west_of_east_strip}
+    u_pass        {middle_band}
+    u_result      {east_strip}
+    lanes         {row_half pair_side}
+}

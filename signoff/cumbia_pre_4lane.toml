@@ -113,3 +113,12 @@ output_pct = [0, 30]
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.006
+
+# ----------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------
+
+[[fault]]
+name  = "lane3_tap_swapped"
+build = "make four-fault FOUR_FAULT=four_lane/faults/lane3_tap_swapped.patch"
+fails = "bench"
