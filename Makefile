@@ -274,11 +274,13 @@ signoff-bench:
 signoff-early: $(FLOW_OUT)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_place.odb
 
-# The frozen design from RTL to GDS with every check of its sign-off,
-# then the release 1.2 ECO on route-07's database with its own sign-off,
-# the hand-off views, the own checks and the views checks (mk/eco.mk)
+# Every product: the frozen design from RTL to GDS with every check of
+# its sign-off, the release 1.2 ECO on route-07's database with its own
+# sign-off, views, own checks and views checks (mk/eco.mk), and the
+# four-lane derivative (mk/four_lane.mk). Under make -j2 the derivative,
+# the longest chain, starts first beside the frozen design.
 .PHONY: frozen-signoff frozen-handoff
-signoff: frozen-signoff eco-signoff
+signoff: four-signoff frozen-signoff eco-signoff
 
 frozen-signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -289,14 +291,17 @@ frozen-handoff:
 	$(MAKE) own-checks handoff
 
 # The release compares its figures with the record, so it follows a
-# recorded sign-off run of the same build. The own checks' faults run
-# on the ECO's layout.
+# recorded sign-off run of the same build. The products' chains run side
+# by side at their pinned thread counts. The block's own checks' faults
+# run on the ECO's layout.
 .PHONY: release
-release: SIGNOFF_ARGS = --record
-release: signoff
+release:
+	$(MAKE) -j2 signoff SIGNOFF_ARGS=--record
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/eco_release
+	signoff run $(FOUR_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/four_release
 	$(MAKE) eco-own-faults
+	$(MAKE) four-own-faults
 
 .PHONY: own-checks own-faults handoff
 

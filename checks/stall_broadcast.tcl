@@ -125,6 +125,51 @@ foreach register $freeze_registers {
     }
 }
 
+# ----------------------------------------------------------------------
+# Distances
+# ----------------------------------------------------------------------
+
+# Farthest endpoint of the freezes, and of the broadcast from the
+# sequencer to each lane's copy, in cell origins (um)
+proc inst_distance {path} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set points {}
+    foreach end {startpoint endpoint} {
+        set pin [get_property $path $end]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lappend points {*}[$inst getLocation]
+    }
+    lassign $points x1 y1 x2 y2
+    return [expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}]
+}
+
+set reaches [list ready_freeze [get_cells u_result.ready_freeze_reg] \
+                  gap_freeze [get_cells u_acquisition.gap_freeze_n_reg] \
+                  broadcast [get_cells -quiet u_sequencer.bcast_*]]
+foreach {name cells} $reaches {
+    if {![llength $cells]} {
+        puts "STALL_BROADCAST ERROR: no registers for the $name distance"
+        set failed 1
+        continue
+    }
+    set ends [find_timing_paths -from $cells -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+    set farthest {}
+    foreach end $ends {
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set lane [expr {[regexp {g_lane\[(\d+)\]} $endpoint -> number] ? "lane $number" : "shared"}]
+        if {$name eq "broadcast" && $lane eq "shared"} continue
+        set distance [inst_distance $end]
+        if {![dict exists $farthest $lane] || $distance > [lindex [dict get $farthest $lane] 0]} {
+            dict set farthest $lane [list $distance $endpoint [get_property $end slack]]
+        }
+    }
+    foreach lane [lsort [dict keys $farthest]] {
+        lassign [dict get $farthest $lane] distance endpoint slack
+        lappend summary [format "distance %s %s %-6s farthest %6.1f um, slack %+7.1f ps, to %s" \
+                             $name $corner $lane $distance $slack $endpoint]
+    }
+}
+
 set out [open $report_dir/stall_broadcast_$corner.txt w]
 foreach line $summary {
     puts $line

@@ -178,3 +178,47 @@ of the specification, model and bench (``eco/``).
      - Serious
      - The write clears the count alone. Lock state, position, records, shadows, counters and read-back queue stay as they were.
      - Bench runs 4, 7 and 8. Model test ``test_status_clear_keeps_state``. Planted fault ``clear_restarts_lock`` of the ECO's sign-off.
+
+4 Four-Lane Derivative
+======================
+
+The plan of ``cumbia_pre_4lane`` (the engine at four lanes, eight
+macros, its own outline) was worked through the same way, with the
+block's RTL, flow scripts and run records, before the derivative was
+built. Its faults and fixes are listed below. DR-30 came from the
+derivative's first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - A copy of the ready freeze placed by lane 0's loads sits about 150 um from the ``res_ready`` pin and leaves about 150 ps for the input wire after the 485 ps input delay, against 190 ps that such a crossing took. A copy loaded from a second register freezes a cycle late, so the skid register is overwritten and each SRAM wrapper has two reads in flight.
+     - Serious
+     - The ready freeze stays one register beside the pin, with a buffered tree. Any copy sits beside the pin and drives its own lanes. The gap freeze may be copied by its loads.
+     - Freeze paths at SS and FF after routing (stall report). Bench runs 2 and 3 (stalls on every cycle at four lanes).
+   * - DR-27
+     - The worst ``stall_broadcast`` path lies inside a lane's butterfly and has no freeze on it, so a rule on the whole group at placement always fires and copying cannot lift it.
+     - Minor
+     - The freezes are judged by the paths that start at their registers, after global route or routing. The group stays a sign-off report at SS and FF.
+     - Stall report, freeze paths and distances (``make report-stall``), run four-route-02.
+   * - DR-28
+     - Taps of lanes 2 and 3 placed in result bits 79:48 leave no room for two 20-bit taps, so lane 2 is misplaced and bits 47:40 read zero.
+     - Serious
+     - Lane j in bits 20j+19 to 20j, lanes 2 and 3 in bits 79:40. Only bit 89 is an allowed constant output at four lanes.
+     - Every tap beat of every bench run, checked in full. Model test ``test_tap_beat_lanes``. Planted fault ``lane3_tap_swapped``.
+   * - DR-29
+     - The flow sets the block's 430 rows of 2,688 sites, links ``cumbia_pre`` and names every view after it, so the derivative fails to link, or lands at 94% utilization with the block's cell name.
+     - Serious
+     - The product's top, outline and figures come from a settings file of its own, read after the block's. The block's stages stay byte for byte.
+     - Run repeat-02 (block rebuilt and compared). Runs four-place-01 and four-place-02.
+   * - DR-30
+     - At four lanes the residual adder's operand select, decoded from the residual state, missed by 38.6 ps after placement, 43 ps worse than in the block.
+     - Minor
+     - Both operands and the low carry are registered in the cycle before each add. The sums take the same cycles.
+     - Run four-place-02. Every bench run (residual energy checked in every record).

@@ -370,11 +370,49 @@ foreach halo {16 64 256} {
 # The router stops at its iteration limit with markers left, which a
 # later call clears from the routed state. In route-04 the ECO rerouted
 # 3,900 nets and left 98 markers, and one more call left none (334 s).
+# Markers that a call leaves unchanged are not worked on again: at four
+# lanes 142 stayed through 26 iterations (run four-route-01). The second
+# pass therefore clears the wires of the nets that the markers name, and
+# the last clears every signal wire and routes the block on its guides.
 # The stage fails on any marker that remains.
+proc marker_nets {report} {
+    global block
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {![regexp {^net:(.*)$} $source -> name]} continue
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend names $name
+            }
+        }
+    }
+    close $file
+    return [lsort -unique $names]
+}
+
 set markers [drc_markers $drc_report]
-for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
-    puts "eco.tcl: $markers DRC markers, routing again"
-    detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
+for {set pass 1} {$markers > 0 && $pass <= 3} {incr pass} {
+    if {$pass == 1} {
+        puts "eco.tcl: $markers DRC markers, routing again"
+    } else {
+        if {$pass == 2} {
+            set names [marker_nets $drc_report]
+        } else {
+            set names {}
+            foreach net [$block getNets] {
+                if {![$net isSpecial]} {
+                    lappend names [$net getName]
+                }
+            }
+        }
+        set cleared [clear_wires $names]
+        incr rerouted $cleared
+        puts "eco.tcl: $markers DRC markers, $cleared nets cleared and routed again"
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter [expr {$pass == 3 ? 64 : 20}] -verbose 1
     set markers [drc_markers $drc_report]
 }
 if {$markers > 0} {

@@ -65,3 +65,18 @@ $(addprefix four-,$(FOUR_STAGES)): four-%: $(FOUR_SOURCE)/applied
 four-ci: four-synth
 	signoff run $(FOUR_CONFIG) --only lock,design,bench --out build/signoff/four_ci
 	signoff run $(FOUR_CONFIG) --early $(FOUR_FLOW)/1_synth.v
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The derivative from RTL to GDS with every check of its sign-off, then
+# its views, own checks and views checks. Each step waits for the one
+# before it, also under make -j.
+.PHONY: four-signoff
+four-signoff:
+	$(MAKE) --no-print-directory four-gds
+	$(MAKE) --no-print-directory four-spef
+	signoff run $(FOUR_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory four-views
+	$(MAKE) --no-print-directory four-own-checks four-handoff

@@ -63,3 +63,5 @@ signoff-12,2,signoff,12.3,0.0,8.9,0,0,10414,47116,62.3,760,spare-02.rst
 signoff-13,2,release,11.4,0.0,8.9,0,0,10413,47110,62.3,754,route-08.rst
 signoff-14,2,release,12.3,0.0,8.9,0,0,10414,47116,62.3,768,spare-02.rst
 checks-06,2,checks,,,,,,,,,1986,checks-06.rst
+four-place-01,4,place,-46.6,-1833.8,-25.8,,,12340,80287,58.98,2534,four-place-01.rst
+four-place-02,4,place,-25.5,-454.7,-25.8,,,12344,80299,,2332,four-place-02.rst
