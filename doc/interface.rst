@@ -156,30 +156,3 @@ Reset with read-backs queued                    The read-backs are lost.
 First word sampled at edge E + 3                Accepted: a sample word is a UI of the new lock, and a
                                                 configuration packet is decoded and applied.
 ==============================================  =============================================================
-
-4 Four-Lane Derivative
-======================
-
-``cumbia_pre_4lane`` has the ports, budgets, electrical assumptions
-and register map of the block, and release 1.2's ``STATUS`` clear. It
-has four phase lanes, and the following is seen at its ports.
-
-========================  =====================================  =====================================
-Item                      ``cumbia_pre``                         ``cumbia_pre_4lane``
-========================  =====================================  =====================================
-``STATUS`` [6:4]          2                                      4
-Phases of one record      first phase and the next one           all four, lane j taking phase
-                                                                 (first phase + j) mod 4
-Tap beat taps             lanes 0 and 1 in bits 39:0, bits       lane j in bits 20j+19 to 20j, lanes
-                          79:40 zero                             2 and 3 in bits 79:40
-Cursor lane, [21:20]      0 or 1                                 0 to 3
-Records for four phases   two, first phases 0 and 2              one
-========================  =====================================  =====================================
-
-The beat order, the read-back rules and the requests that meet are
-those of sections 1 to 3. A record takes the same number of transform
-cycles, because the lanes run the same addresses in the same cycle.
-The crosstalk and residual energies sum over the four lanes, and the
-ISI energy is that of the cursor lane. ``RECORD`` [9:8] still
-names the first phase, which moves each phase to another lane and
-another tap field.

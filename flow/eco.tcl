@@ -228,6 +228,13 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 
 global_route -start_incremental
+
+# A product may repair slew first. At four lanes a scan-enable leaf that
+# the clock-gate split had stretched over a lane reached 325 ps at 11
+# gates against the 320 ps limit (run four-route-02).
+if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin
+}
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -371,10 +378,11 @@ foreach halo {16 64 256} {
 # later call clears from the routed state. In route-04 the ECO rerouted
 # 3,900 nets and left 98 markers, and one more call left none (334 s).
 # Markers that a call leaves unchanged are not worked on again: at four
-# lanes 142 stayed through 26 iterations (run four-route-01). The second
-# pass therefore clears the wires of the nets that the markers name, and
-# the last clears every signal wire and routes the block on its guides.
-# The stage fails on any marker that remains.
+# lanes 142 stayed through 26 iterations (run four-route-01). A product
+# that sets eco_clear_markers therefore clears, in the second pass, the
+# wires of the nets that the markers name, and in a third every signal
+# wire, and routes the block on its guides. The stage fails on any
+# marker that remains.
 proc marker_nets {report} {
     global block
     set names {}
@@ -393,9 +401,10 @@ proc marker_nets {report} {
     return [lsort -unique $names]
 }
 
+set clear_markers [expr {[info exists eco_clear_markers] && $eco_clear_markers}]
 set markers [drc_markers $drc_report]
-for {set pass 1} {$markers > 0 && $pass <= 3} {incr pass} {
-    if {$pass == 1} {
+for {set pass 1} {$markers > 0 && $pass <= ($clear_markers ? 3 : 2)} {incr pass} {
+    if {$pass == 1 || !$clear_markers} {
         puts "eco.tcl: $markers DRC markers, routing again"
     } else {
         if {$pass == 2} {

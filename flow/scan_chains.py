@@ -103,10 +103,46 @@ def stitch_order(band):
     return chain
 
 
+# The first and last flop of a chain are port registers, which must be
+# clocked within 5% of the period of the mean. A flop behind a clock gate
+# is clocked early, and at four lanes three chain ends on gated lane
+# registers were 45 to 48 ps ahead of the mean (run four-route-02). A
+# product that sets scan_ungated_ends takes for each end the nearest
+# flop on the ungated tree.
+def gated(inst):
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+        if not drivers:
+            return False
+        cell = drivers[0].getInst()
+        if cell.getMaster().getName().startswith("ICG"):
+            return True
+        inputs = [term for term in cell.getITerms() if term.isInputSignal()]
+        net = inputs[0].getNet() if len(inputs) == 1 else None
+    return False
+
+
+def ungated_ends(chain):
+    for end in (0, -1):
+        if not gated(chain[end]):
+            continue
+        point = centre(chain[end])
+        candidates = [inst for inst in chain[1:-1] if not gated(inst)]
+        if candidates:
+            nearest = min(candidates, key=lambda inst: distance(centre(inst), point))
+            chain.remove(nearest)
+            chain.insert(0 if end == 0 else len(chain), nearest)
+    return chain
+
+
+ungated = design.evalTclString(
+    "source flow/settings.tcl; expr {[info exists scan_ungated_ends] && $scan_ungated_ends}") == "1"
 chains = []
 for index in range(chain_count):
     band = flops[index * len(flops) // chain_count:(index + 1) * len(flops) // chain_count]
-    chains.append(stitch_order(band))
+    chain = stitch_order(band)
+    chains.append(ungated_ends(chain) if ungated else chain)
 
 for chain in chains:
     if first in chain:

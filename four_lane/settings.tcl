@@ -27,6 +27,17 @@ set core_sites       3613
 set spare_units "lane datapath sequencer control result control config control lock control"
 
 # ----------------------------------------------------------------------
+# Scan and ECO
+# ----------------------------------------------------------------------
+
+# Chain ends on the ungated tree, slew repair ahead of the ECO's timing
+# repair, and the ECO's passes that clear stuck router markers (runs
+# four-route-01 and four-route-02)
+set scan_ungated_ends 1
+set eco_slew_margin   5
+set eco_clear_markers 1
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 

@@ -32,8 +32,18 @@ byte for byte equal, so the difference does not come from the checkout
 or the build folder's path. Its cause was not found. Route-08's netlist
 has the same 43,964 cells.
 
-The derivative's synthesis was also made in a second checkout of the
-same commit, with its patched copy inside that checkout. Both netlists
-are equal (MD5 d1f882e9...), and so are three syntheses in the first
-checkout. Release 1.2's patched synthesis, read from its copy's new
-place inside the checkout, equals the one that release 1.2 recorded.
+The patched copies now lie inside the checkout (``eco/source`` and
+``four_lane/source``), and their syntheses were repeated in other
+checkouts:
+
+==============================  ==================================  =======
+Netlist                         Checkouts compared                  Equal
+==============================  ==================================  =======
+Derivative, patch 01            working checkout, second clone      yes
+Derivative, patches 01 and 02   second clone, CI clone at da3bad7   yes
+Release 1.2 ECO                 working checkout, CI clone          yes
+Release 1.2 ECO                 working checkout, release 1.2 run   yes
+==============================  ==================================  =======
+
+The derivative's netlist of patch 01 was also made three times in the
+working checkout with the same result.

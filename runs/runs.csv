@@ -65,3 +65,6 @@ signoff-14,2,release,12.3,0.0,8.9,0,0,10414,47116,62.3,768,spare-02.rst
 checks-06,2,checks,,,,,,,,,1986,checks-06.rst
 four-place-01,4,place,-46.6,-1833.8,-25.8,,,12340,80287,58.98,2534,four-place-01.rst
 four-place-02,4,place,-25.5,-454.7,-25.8,,,12344,80299,,2332,four-place-02.rst
+four-route-01,4,eco,10.8,,-19.2,0,142,,,,,four-route-01.rst
+four-route-02,4,route,13.2,0.0,9.0,0,0,13047,81003,,4400,four-route-02.rst
+signoff-15,4,signoff,13.2,0.0,1.5,0,0,13047,81003,,1100,four-route-02.rst

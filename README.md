@@ -13,6 +13,43 @@ is `doc/specification.rst`.
 
 ![Release 1.2 layout by unit: lane 0 blue, lane 1 cyan, sequencer red, configuration orange, result unit green, macros grey, spare clusters as grey dots, the six used spares in magenta and the 16 rerouted nets in black](doc/layout.png)
 
+## Four-lane derivative
+
+`cumbia_pre_4lane` is the same engine at four lanes, with eight macros
+on an outline of its own (die 200.502 x 160.380 um), the block's ports,
+clock, modes and budgets, and release 1.2's `STATUS` clear. One record
+covers the four phases, and result bits 79:40 carry the taps of lanes 2
+and 3. Its RTL, model, bench and documents are release 1.2's with the
+patch series in `four_lane/patches/`, which make applies to a copy in
+`four_lane/source` inside the checkout; its flow runs the block's
+stages with the settings of `four_lane/settings.tcl` (`make four-place`,
+`make four-route`, ...). Its specification is section 17 of the
+patched copy's specification, and the interface document's section 4
+says what a user sees differently.
+
+![Four-lane layout of run four-route-02 by unit: lanes 0 to 3 blue, cyan, purple and brown, sequencer red, configuration orange, result unit green, macros grey](doc/layout_4lane.png)
+
+The derivative is **not signed off**. Its layout of run four-route-02
+(commit d5c3563's patches) fails three checks of signoff-15 and has no
+record yet, and the fixes are in the flow but not yet run through it:
+
+| Target | Limit | Four-route-02 (signoff-15) |
+|---|---|---|
+| Setup, func | slack >= 0 | +13.2 ps at SS |
+| Hold, every endpoint and input port | >= +6 ps | **+1.5 ps** at FF, `res_data[70]` from its skid register |
+| Port registers' clock | within 44.4 ps of the mean | **47.8 ps**, three scan chain ends behind lane 2's clock gates |
+| Slew | 320 ps | **331 ps** at four clock-gate SE pins of lane 1 |
+| Cycles per transform | at most 5,800 | 5,457 |
+| Static IR drop | 3% per rail | 1.11% VDD, 0.83% VSS at 89.8 mW, 32 mW of it in the macros |
+| Routing, DRC, LVS | no marker | 0, 0 (72 of 357 windows), clean |
+| Bench, gate level, coverage, mutants | pass | pass; 99.2% lines; 29 of 30 and 19 of 20 |
+| Cells | about 77,000 after repair | 75,297 synthesized; 81,003 placed plus 4,294 taps; 81 SLVT |
+
+Runs four-place-01 and four-place-02 derive the outline and take the
+residual adder's operand decode off its path (patch 02), four-route-01
+and four-route-02 record the first full runs, and repeat-02 shows the
+block's stages unchanged by the product settings.
+
 ## Release 1.2
 
 This is release 1.2 of the block. It is release 1.1 with one
@@ -150,8 +187,28 @@ the same build, so this does not affect it.
 
 ## Open items and weaknesses
 
-Nothing is open in `signoff/pending`. The following stand beside the
-sign-off:
+Nothing is open in `signoff/pending` for the block and release 1.2.
+The four-lane derivative is not signed off (see its section above):
+
+- Hold at FF from `u_result.skid_data[70]_reg` to `res_data[70]_reg`
+  reads +1.5 ps at sign-off against +9.0 ps in the ECO's own timing; the
+  cause is not found. A last hold ECO on the final database, timed a
+  corner at a time, is planned.
+- The scan chain ends on gated registers, and the lane 1 scan-enable
+  leaf's slew, are fixed in the flow (`scan_ungated_ends`,
+  `eco_slew_margin` in `four_lane/settings.tcl`) but not yet run from
+  the scan stage.
+- Its configuration registers settle in the middle band east of the
+  field's centre line, not in the west strip of the plan; the floorplan
+  check holds them west of the east strip, as in the block.
+- Its RTL is not frozen, its outline is not a goal yet, no record or
+  release run exists, and its views, own checks on the final layout and
+  integration notes are not written.
+- The bench checks the completed-record count only up to 64 at four
+  lanes (bit 7 of it is a surviving mutant), to stay within the 40 s
+  budget of the runs.
+
+The following stand beside the block's sign-off:
 
 - The configuration registers and the pattern lock, about 2,950 cells,
   have no spare cluster of their own, against the specification's one
@@ -193,11 +250,12 @@ sign-off:
 - In MX only one of the two pin layers lies on the kit's tracks, since
   the M4 and M6 track offsets do not mirror alike.
 - Rebuilds of one commit differ from placement on, as stated above.
-  Synthesis of the patched RTL also differs between checkouts (16
-  lines, one buffer, between the release clone and the working tree),
-  though it repeats exactly in one place: the patched sources are read
-  through the build folder's link, which points elsewhere in each. Both
-  netlists are proved equal to the same ECO layout.
+  The patched copies now lie inside the checkout, and the syntheses of
+  release 1.2's and the derivative's copies repeat byte for byte
+  between checkouts (run repeat-02). The 16 lines that release 1.2 saw
+  differ came from route-08's own synthesis, which differs from
+  route-07's and from every later one in the order of four nets; its
+  cause was not found.
 - The macros are clocked after the register mean at SS and the clock
   gates ahead of it (section 4 of the integration notes).
 - The detailed route stage reports its router markers without failing
@@ -229,8 +287,11 @@ the CI gate (`checks/flow_gate.tcl`) and the floorplan and scan check
 (`checks/floorplan_check.py`), `signoff run --early` on the placed
 database, and `signoff run signoff/cumbia_pre_eco.toml --only
 lock,design,bench` on the patched copy (`make eco-ci`), so that the
-release 1.2 patches keep applying to the frozen design. `.ci/run` calls
-it with an empty home.
+release 1.2 patches keep applying to the frozen design. For the
+four-lane derivative it synthesizes the patched copy and runs
+`signoff run signoff/cumbia_pre_4lane.toml --only lock,design,bench`
+and `--early` on the synthesized netlist (`make four-ci`). `.ci/run`
+calls it with an empty home.
 
 The project needs these tools: `signoff` (the sign-off command; only
 SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`,
@@ -243,7 +304,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make signoff
     make release
 
-`make signoff` builds the frozen design from RTL to GDS and runs
+`make signoff` builds and signs off every product: the four-lane
+derivative (`make four-signoff`: its flow, `signoff run
+signoff/cumbia_pre_4lane.toml`, views, own checks and views checks),
+the frozen design and release 1.2's ECO; `make -j2` runs the derivative
+beside the block. For the block it builds the frozen design from RTL to GDS and runs
 `signoff run signoff/cumbia_pre.toml` whole (both modes, SS, TT and
 FF). It then applies the patches to a copy (`make eco-source`),
 synthesizes the patched RTL (`make eco-synth`), decompresses and checks
@@ -252,11 +317,12 @@ writes the ECO's layout (`make eco-layout`, under `build/eco/flow/`),
 runs `signoff run signoff/cumbia_pre_eco.toml` whole, writes the
 hand-off views from the ECO's database (`make eco-views`), and runs
 the own checks, both views checks and the abstract comparison on it
-(`make eco-own-checks eco-handoff`). `make release` runs both
-sign-offs with `--record`, then `signoff run --release` of each
-against its record (`build/signoff/release` and
-`build/signoff/eco_release`), then the own faults (`make
-eco-own-faults`). `make frozen-handoff` builds release 1.1's views and
+(`make eco-own-checks eco-handoff`). `make release` runs `make -j2
+signoff` with `--record`, then `signoff run --release` of each
+configuration against its record (`build/signoff/release`,
+`build/signoff/eco_release` and `build/signoff/four_release`), then the
+own faults (`make eco-own-faults four-own-faults`). The derivative's
+release run has not been made. `make frozen-handoff` builds release 1.1's views and
 checks on the frozen design instead.
 
 The ECO's configuration holds a `[frozen]` table against the base
@@ -294,6 +360,9 @@ for the top in release 1.2.
 |---|---|
 | `make synth floorplan pdn place gates spares tree scan cts global-route route eco finish gds` | Flow stages, one database each under `build/flow/` |
 | `make spef` | Extracts the final database as the sign-off does |
+| `make four-STAGE` | A flow stage of the four-lane derivative (`four-synth` to `four-spef`), under `build/four_lane/flow/` |
+| `make four-source`, `four-model-test`, `four-fault` | The derivative's patched copy, its model tests, and a planted fault on the copy |
+| `make four-views`, `four-own-checks`, `four-handoff`, `four-own-faults` | The derivative's views, own checks, views checks and own faults |
 | `make bench` | The twelve bench runs locally with Verilator |
 | `make vectors` | Regenerates `tests/cases/` from the model |
 | `make check-faults` | Plants faults in the placed design and runs the checks on each |
