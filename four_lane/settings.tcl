@@ -37,6 +37,11 @@ set scan_ungated_ends 1
 set eco_slew_margin   5
 set eco_clear_markers 1
 
+# Routing the ECO's own repairs took up to 7.5 ps of hold at FF (run
+# four-route-02, against 1.7 ps in the block), so each round repairs
+# hold to 15 ps.
+set eco_hold_margin   15
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
