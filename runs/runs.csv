@@ -68,3 +68,5 @@ four-place-02,4,place,-25.5,-454.7,-25.8,,,12344,80299,,2332,four-place-02.rst
 four-route-01,4,eco,10.8,,-19.2,0,142,,,,,four-route-01.rst
 four-route-02,4,route,13.2,0.0,9.0,0,0,13047,81003,,4400,four-route-02.rst
 signoff-15,4,signoff,13.2,0.0,1.5,0,0,13047,81003,,1100,four-route-02.rst
+four-route-03,4,route,16.6,0.0,15.0,0,0,13285,83336,,5000,four-route-03.rst
+signoff-16,4,signoff,16.7,0.0,14.4,0,0,13285,83336,,1100,four-route-03.rst

@@ -29,26 +29,28 @@ says what a user sees differently.
 
 ![Four-lane layout of run four-route-02 by unit: lanes 0 to 3 blue, cyan, purple and brown, sequencer red, configuration orange, result unit green, macros grey](doc/layout_4lane.png)
 
-The derivative is **not signed off**. Its layout of run four-route-02
-(commit d5c3563's patches) fails three checks of signoff-15 and has no
-record yet, and the fixes are in the flow but not yet run through it:
+The derivative is **not signed off**: it has no recorded or release
+sign-off yet. Its layout of run four-route-03 (made in a second
+checkout at commit e1a6cc5, outside make) passes every check of
+signoff-16 but `record`:
 
-| Target | Limit | Four-route-02 (signoff-15) |
-|---|---|---|
-| Setup, func | slack >= 0 | +13.2 ps at SS |
-| Hold, every endpoint and input port | >= +6 ps | **+1.5 ps** at FF, `res_data[70]` from its skid register |
-| Port registers' clock | within 44.4 ps of the mean | **47.8 ps**, three scan chain ends behind lane 2's clock gates |
-| Slew | 320 ps | **331 ps** at four clock-gate SE pins of lane 1 |
-| Cycles per transform | at most 5,800 | 5,457 |
-| Static IR drop | 3% per rail | 1.11% VDD, 0.83% VSS at 89.8 mW, 32 mW of it in the macros |
-| Routing, DRC, LVS | no marker | 0, 0 (72 of 357 windows), clean |
-| Bench, gate level, coverage, mutants | pass | pass; 99.2% lines; 29 of 30 and 19 of 20 |
-| Cells | about 77,000 after repair | 75,297 synthesized; 81,003 placed plus 4,294 taps; 81 SLVT |
+| Target | Limit | Four-route-03 (signoff-16) | Four-route-02 (signoff-15) |
+|---|---|---|---|
+| Setup, func | slack >= 0 | +16.7 ps at SS | +13.2 ps |
+| Hold, every endpoint and input port | >= +6 ps | +14.4 ps | **+1.5 ps** |
+| Port registers' clock | within 44.4 ps of the mean | 32.4 ps at SS | **47.8 ps** |
+| Slew | 320 ps | 297 ps | **331 ps** |
+| Cycles per transform | at most 5,800 | 5,457 | 5,457 |
+| Static IR drop | 3% per rail | 1.12% VDD, 0.84% VSS at 89.9 mW, 32 mW of it in the macros | 1.11%, 0.83% |
+| Routing, DRC, LVS | no marker | 0, 0 (72 of 357 windows), clean | same |
+| Bench, gate level, coverage, mutants | pass | pass; 99.2% lines, 98.6% branches; 29 of 30 and 19 of 20 | same |
+| Cells | about 77,000 after repair | 75,297 synthesized; 83,336 placed (4,895 hold buffers, 59 SLVT) plus 4,294 taps | 81,003 |
 
 Runs four-place-01 and four-place-02 derive the outline and take the
 residual adder's operand decode off its path (patch 02), four-route-01
-and four-route-02 record the first full runs, and repeat-02 shows the
-block's stages unchanged by the product settings.
+and four-route-02 record the first full runs, four-route-03 the fixes
+of signoff-15, and repeat-02 shows the block's stages unchanged by the
+product settings.
 
 ## Release 1.2
 
@@ -190,14 +192,11 @@ the same build, so this does not affect it.
 Nothing is open in `signoff/pending` for the block and release 1.2.
 The four-lane derivative is not signed off (see its section above):
 
-- Hold at FF from `u_result.skid_data[70]_reg` to `res_data[70]_reg`
-  reads +1.5 ps at sign-off against +9.0 ps in the ECO's own timing; the
-  cause is not found. A last hold ECO on the final database, timed a
-  corner at a time, is planned.
-- The scan chain ends on gated registers, and the lane 1 scan-enable
-  leaf's slew, are fixed in the flow (`scan_ungated_ends`,
-  `eco_slew_margin` in `four_lane/settings.tcl`) but not yet run from
-  the scan stage.
+- Its passing layout (run four-route-03) was made outside make in a
+  second checkout; the recorded and release sign-offs need the whole
+  flow again from a fresh clone (`make release`), which has not run.
+- The 15 ps hold margin of its ECO doubled the hold buffers (4,895); a
+  smaller margin was not tried.
 - Its configuration registers settle in the middle band east of the
   field's centre line, not in the west strip of the plan; the floorplan
   check holds them west of the east strip, as in the block.
