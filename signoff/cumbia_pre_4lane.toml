@@ -114,6 +114,14 @@ output_pct = [0, 30]
 figure = "hold_slack_ns"
 min    = 0.006
 
+# The outline, set from the first synthesis by the block's rule (core
+# 195.102 x 156.060 um, die 200.502 x 160.380 um), is held from the RTL
+# freeze on with a band of 1 um2, as the block's limits hold theirs.
+[[goal]]
+figure = "die_area_um2"
+min    = 32156
+max    = 32157
+
 # ----------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------
