@@ -57,11 +57,13 @@ INPUTS_cts       := $(FLOW_OUT)/5_2_scan.odb flow/repair.tcl $(SETTINGS) flow/ba
 INPUTS_groute    := $(FLOW_OUT)/5_cts.odb flow/global_route.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
 INPUTS_droute    := $(FLOW_OUT)/6_1_route.odb flow/detail_route.tcl $(SETTINGS) flow/backend_settings.tcl
 INPUTS_eco       := $(FLOW_OUT)/6_2_route.odb flow/extract.tcl flow/eco.tcl flow/port_reference.tcl flow/port_timing.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
-INPUTS_finish    := $(FLOW_OUT)/6_3_eco.odb flow/finish.tcl $(SETTINGS) flow/backend_settings.tcl
+INPUTS_closure   := $(FLOW_OUT)/6_3_eco.odb flow/extract.tcl flow/eco.tcl flow/port_reference.tcl flow/port_timing.tcl flow/pin_tab_wires.py flow/reroute.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_finish    := $(FLOW_OUT)/6_3_closure.odb flow/finish.tcl $(SETTINGS) flow/backend_settings.tcl
 INPUTS_extract   := $(FLOW_OUT)/6_final.odb flow/extract.tcl $(SETTINGS)
 
 VARS_synth := top=$(TOP)
 VARS_place := TIMING_DRIVEN=$(TIMING_DRIVEN)
+VARS_closure := CLOSURE=$(CLOSURE)
 
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -79,7 +81,8 @@ $(STAMPS)/cts.hash:       $(FLOW_OUT)/5_2_scan.odb
 $(STAMPS)/groute.hash:    $(FLOW_OUT)/5_cts.odb
 $(STAMPS)/droute.hash:    $(FLOW_OUT)/6_1_route.odb
 $(STAMPS)/eco.hash:       $(FLOW_OUT)/6_2_route.odb
-$(STAMPS)/finish.hash:    $(FLOW_OUT)/6_3_eco.odb
+$(STAMPS)/closure.hash:   $(FLOW_OUT)/6_3_eco.odb
+$(STAMPS)/finish.hash:    $(FLOW_OUT)/6_3_closure.odb
 $(STAMPS)/extract.hash:   $(FLOW_OUT)/6_final.odb
 
 # Run one tool command with its log, and show the log's end if it fails.
@@ -95,7 +98,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place gates spares tree scan cts global-route route eco finish gds spef FORCE
+.PHONY: synth floorplan pdn place gates spares tree scan cts global-route route eco closure finish gds spef FORCE
 synth:        $(FLOW_OUT)/1_synth.v
 floorplan:    $(FLOW_OUT)/2_floorplan.odb
 pdn:          $(FLOW_OUT)/3_pdn.odb
@@ -108,13 +111,20 @@ cts:          $(FLOW_OUT)/5_cts.odb
 global-route: $(FLOW_OUT)/6_1_route.odb
 route:        $(FLOW_OUT)/6_2_route.odb
 eco:          $(FLOW_OUT)/6_3_eco.odb
+closure:      $(FLOW_OUT)/6_3_closure.odb
 finish:       $(FLOW_OUT)/6_final.odb
 gds:          $(FLOW_OUT)/6_final.gds
 spef:         $(FLOW_OUT)/6_final.spef
 
+# A synthesis of one input varied between runs in the order and names
+# of the buffers that insbuf puts between the kept copies of a lane's
+# broadcast write source (run release-20: the block gave three netlists
+# in seven runs, the derivative three in five). With address-space
+# layout randomization off, each gave one netlist in three runs, equal
+# to the release run's, so the order follows memory addresses.
 $(FLOW_OUT)/1_synth.v: $(STAMPS)/synth.hash
 	@test -f $(DESIGN) || { echo "No $(DESIGN): the RTL file list is missing"; exit 1; }
-	$(call run,env DESIGN_TOP=$(TOP) DESIGN_FILES="$(DESIGN_FILES)" DESIGN_INCS="$(DESIGN_INCS)" DESIGN_PARAMS="" yosys -c flow/synth.tcl,1_synth)
+	$(call run,env DESIGN_TOP=$(TOP) DESIGN_FILES="$(DESIGN_FILES)" DESIGN_INCS="$(DESIGN_INCS)" DESIGN_PARAMS="" setarch -R yosys -c flow/synth.tcl,1_synth)
 
 $(FLOW_OUT)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call run,$(OPENROAD) flow/floorplan.tcl,2_1_outline)
@@ -160,6 +170,34 @@ $(FLOW_OUT)/6_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_3_eco_1.odb EXTRACT_SPEF=$(FLOW_OUT)/6_3_eco_1.spef $(OPENROAD) flow/extract.tcl,6_3_extract_1)
 	$(call run,env ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,6_3_eco_2)
 
+# A product that sets CLOSURE = 1 gets one more ECO round on the
+# extracted result of the second, in a folder of its own, and then has
+# every net whose M1 crosses a sideways tab of its own pin routed again
+# above M1 (flow/pin_tab_wires.py, flow/reroute.tcl). At four lanes the
+# second round's hold buffers cost one path 17.6 ps of setup in its
+# routing (-11.2 ps at sign-off), and one such net gave the deck a
+# V0.M1.AUX.3 marker (run release-20). Other products pass the ECO's
+# database on unchanged.
+CLOSURE     ?= 0
+CLOSURE_DIR := $(FLOW_OUT)/closure
+
+ifeq ($(CLOSURE),1)
+$(FLOW_OUT)/6_3_closure.odb: $(STAMPS)/closure.hash
+	rm -rf $(CLOSURE_DIR) && mkdir -p $(CLOSURE_DIR)
+	ln -s ../6_3_eco.odb $(CLOSURE_DIR)/6_3_eco_1.odb
+	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_3_eco.odb EXTRACT_SPEF=$(CLOSURE_DIR)/6_3_eco_1.spef $(OPENROAD) flow/extract.tcl,6_3_extract_2)
+	$(call run,env FLOW_OUT=$(CLOSURE_DIR) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,6_3_eco_3)
+	$(call run,$(OPENROAD_PYTHON) flow/pin_tab_wires.py $(CLOSURE_DIR)/6_3_eco.odb $(CLOSURE_DIR)/pin_tab_nets.txt,6_3_pin_tabs)
+	$(call run,env REROUTE_INPUT=$(CLOSURE_DIR)/6_3_eco.odb REROUTE_NETS=$(CLOSURE_DIR)/pin_tab_nets.txt \
+	  REROUTE_OUTPUT=$(CLOSURE_DIR)/6_3_reroute.odb REROUTE_TAG=6_3_reroute $(OPENROAD) flow/reroute.tcl,6_3_reroute)
+	$(call run,$(OPENROAD_PYTHON) flow/pin_tab_wires.py $(CLOSURE_DIR)/6_3_reroute.odb $(CLOSURE_DIR)/pin_tab_after.txt,6_3_pin_tabs_after)
+	@test ! -s $(CLOSURE_DIR)/pin_tab_after.txt || { echo "closure: nets still cross their own pin tabs"; exit 1; }
+	cp $(CLOSURE_DIR)/6_3_reroute.odb $@
+else
+$(FLOW_OUT)/6_3_closure.odb: $(STAMPS)/closure.hash
+	cp $(FLOW_OUT)/6_3_eco.odb $@
+endif
+
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/finish.hash
 	$(call run,$(OPENROAD) flow/finish.tcl,6_4_finish)
 
@@ -200,6 +238,21 @@ endef
 
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt
 	$(call stream_gds,$(FLOW_OUT),6_6_gds)
+
+# ----------------------------------------------------------------------
+# Pin tabs crossed by M1
+# ----------------------------------------------------------------------
+
+# Nets whose routed M1 crosses a sideways M1 tab of their own pin, where
+# the kit's deck can find a V0 under M1 wider than the cut (rule
+# V0.M1.AUX.3, run release-20). A report: it lists, and fails only when
+# it cannot read the database.
+PIN_TAB_ODB ?= $(FLOW_OUT)/6_final.odb
+
+.PHONY: report-pin-tabs
+report-pin-tabs: $(PIN_TAB_ODB)
+	$(call run,$(OPENROAD_PYTHON) flow/pin_tab_wires.py $(PIN_TAB_ODB) $(REPORTS)/pin_tab_nets.txt,pin_tabs)
+	@cat $(LOGS)/pin_tabs.log | grep "pin_tab_wires.py:"
 
 # ----------------------------------------------------------------------
 # Layout picture

@@ -47,9 +47,9 @@ four-fault: $(FOUR_SOURCE)/applied
 
 # Every flow stage of the block, run on the derivative's netlist with
 # its own settings and build folder: make four-place, four-route, ...
-FOUR_VARS := DESIGN=$(FOUR_DESIGN) FLOW_OUT=$(FOUR_FLOW) PRODUCT_SETTINGS=$(FOUR_SETTINGS)
+FOUR_VARS := DESIGN=$(FOUR_DESIGN) FLOW_OUT=$(FOUR_FLOW) PRODUCT_SETTINGS=$(FOUR_SETTINGS) CLOSURE=1
 
-FOUR_STAGES := synth floorplan pdn place gates spares tree scan cts global-route route eco finish gds spef
+FOUR_STAGES := synth floorplan pdn place gates spares tree scan cts global-route route eco closure finish gds spef
 
 .PHONY: $(addprefix four-,$(FOUR_STAGES))
 $(addprefix four-,$(FOUR_STAGES)): four-%: $(FOUR_SOURCE)/applied

@@ -39,3 +39,9 @@ four-own-faults: $(FOUR_SOURCE)/applied
 # Gate on the derivative's placement, sized against its floorplan
 four-check-floorplan-placed:
 	$(MAKE) --no-print-directory check-floorplan $(FOUR_CHECK_VARS)
+
+# Layout picture of the derivative's final database, by unit
+.PHONY: four-picture
+four-picture: $(FOUR_SOURCE)/applied
+	$(MAKE) --no-print-directory picture PICTURE_ODB=$(FOUR_FLOW)/6_final.odb PICTURE_PNG=doc/layout_4lane.png \
+	  $(FOUR_VARS)
