@@ -344,17 +344,27 @@ frozen-handoff:
 	$(MAKE) own-checks handoff
 
 # The release compares its figures with the record, so it follows a
-# recorded sign-off run of the same build. The products' chains run side
-# by side at their pinned thread counts. The block's own checks' faults
-# run on the ECO's layout.
-.PHONY: release
+# recorded sign-off run of the same build. Each product's chain records
+# its sign-off and then runs its release run and its own checks' faults,
+# so that the block's chain ends while the derivative's flow still runs
+# (release-20 ran the three release runs one after another at the end).
+# The chains run side by side at their pinned thread counts. The
+# block's own checks' faults run on the ECO's layout.
+.PHONY: release release-four release-block
 release:
-	$(MAKE) -j2 signoff SIGNOFF_ARGS=--record
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/eco_release
+	$(MAKE) -j2 release-four release-block
+
+release-four:
+	$(MAKE) four-signoff SIGNOFF_ARGS=--record
 	signoff run $(FOUR_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/four_release
-	$(MAKE) eco-own-faults
 	$(MAKE) four-own-faults
+
+release-block:
+	$(MAKE) frozen-signoff SIGNOFF_ARGS=--record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
+	$(MAKE) eco-signoff SIGNOFF_ARGS=--record
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/eco_release
+	$(MAKE) eco-own-faults
 
 .PHONY: own-checks own-faults handoff
 

@@ -186,7 +186,7 @@ The plan of ``cumbia_pre_4lane`` (the engine at four lanes, eight
 macros, its own outline) was worked through the same way, with the
 block's RTL, flow scripts and run records, before the derivative was
 built. Its faults and fixes are listed below. DR-30 came from the
-derivative's first placement.
+derivative's first placement, and DR-31 to DR-33 from its release run.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,18 @@ derivative's first placement.
      - Minor
      - Both operands and the low carry are registered in the cycle before each add. The sums take the same cycles.
      - Run four-place-02. Every bench run (residual energy checked in every record).
+   * - DR-31
+     - The ECO's second round put a 94 ps hold buffer on a lane 2 read-data register's output, which also starts a setup-critical adder path. Routing the round's nets cost that path 17.6 ps, and the derivative failed setup by 11.2 ps at SS.
+     - Serious
+     - A closure stage for the derivative runs a third ECO round on the second's extracted result (+10.3 ps at sign-off). The cause, hold repair without a setup margin of its own, is still in the ECO script.
+     - Runs release-20, signoff-19 and signoff-22.
+   * - DR-32
+     - The router joined two access points of a pin by M1 straight across the pin's own sideways tab. It takes the same-net overlap as legal, but the kit's deck finds the pin's V0 under M1 wider than the cut (V0.M1.AUX.3).
+     - Serious
+     - The closure stage lists such nets (``flow/pin_tab_wires.py``) and routes them again above M1; ``make report-pin-tabs`` lists them on any layout. The block's 1 and 3 such nets stay, outside the windows its sign-offs drew.
+     - Runs release-20, signoff-19 and signoff-22.
+   * - DR-33
+     - Synthesis of one input gave different netlists between runs (buffer order after insbuf), so a rebuild could not match a recorded netlist byte for byte.
+     - Minor
+     - Synthesis runs under ``setarch -R``; six runs so made repeated.
+     - Run release-20.

@@ -1119,3 +1119,149 @@ clock arrival at some port registers by a fraction of a picosecond. The
 port budgets of section 6.2 and the margins of section 6.3 hold
 unchanged. A top that read release 1.1's views should read release
 1.2's in their place and time again.
+
+11 Four-Lane Derivative
+=======================
+
+``cumbia_pre_4lane`` is the engine at four lanes with eight macros, on
+an outline of its own (specification, section 17). It is a separate
+hard macro with its own views, all with the cell name
+``cumbia_pre_4lane``. Its ports, their widths, budgets and electrical
+assumptions, the clock, the modes, the reset and the register map are
+the block's, with release 1.2's ``STATUS`` clear, so sections 4 to 7
+apply to it as written except where this section gives its own
+figures. What a user of its function sees differently is listed in the
+interface document, section 4: ``STATUS`` [6:4] reads 4, one record
+gives the four phases, and lanes 2 and 3 take result bits 79:40 of a
+tap beat. Only ``res_data[89]`` is constant in every beat kind. The
+figures below come from run release-20 (the layout after the closure
+stage), its sign-off signoff-22 and the own checks on that layout.
+
+11.1 Outline and Macros
+-----------------------
+
+==================  ====================================================
+Quantity            Value
+==================  ====================================================
+Die outline         200.502 x 160.380 um, 32,156.5 um\ :sup:`2`, 1.2502 : 1
+Core                195.102 x 156.060 um, from (2.700, 2.160) um
+Macros              eight ``fakeram_256x64``, two rows flush with the
+                    south and north core edges, the north row mirrored so
+                    that every macro's pins face the middle band
+Standard cells      83,383 in the final netlist, 4,944 of them hold
+                    buffers and 59 SLVT, plus 4,294 tap cells
+Flops               11,087 scan flops in the chains and 140 spare flops
+==================  ====================================================
+
+The die is 1.78 times the block's. A top that held four blocks in
+72,518 um\ :sup:`2` needs 128,626 um\ :sup:`2` for four derivatives.
+
+11.2 Pins and Layers
+--------------------
+
+The pins keep the block's edges, layers, order, sizes and keep-outs
+(section 2), spread over the taller edge. Positions are pin centres
+from the south-west corner in R0, read from the derivative's
+floorplan; the west pins span x = 0 to 0.084 um and the east pins
+x = 200.418 to 200.502 um.
+
+====================  ====  ===================  ==========  ==========  ==========
+Group                 Edge  Layer                First y     Last y      Pitch
+====================  ====  ===================  ==========  ==========  ==========
+``scan_in[7:0]``      west  M4 even, M6 odd      3.276 um    18.960 um   2.241 um
+``scan_out[7:0]``     west  M4 even, M6 odd      21.180 um   36.880 um   2.243 um
+``scan_en``           west  M4                   39.084 um
+``rst_n``             west  M6                   41.360 um
+``clk``               west  M4                   43.596 um
+``acq_valid``         west  M4                   45.468 um
+``acq_data[43:0]``    west  M6 even, M4 odd      47.056 um   114.876 um  1.577 um
+``pt_valid``          east  M4                   45.468 um
+``pt_data[43:0]``     east  M6 even, M4 odd      47.056 um   114.876 um  1.577 um
+``res_ready``         east  M4                   115.884 um
+``res_valid``         east  M6                   116.304 um
+``res_data[95:0]``    east  M4 even, M6 odd      116.748 um  158.032 um  0.435 um
+====================  ====  ===================  ==========  ==========  ==========
+
+The scan, reset and clock pins stand where the block has them, the
+acquisition and pass-through pins span the derivative's middle band,
+and the result pins lie beside its north macro row. Signals use M1 to
+M7 as in the block; M8 and M9 carry only the power mesh.
+
+11.3 Supply
+-----------
+
+``VDD`` and ``VSS`` are M9 straps 1.6 um wide from y = 2.151 to
+158.229 um, at the block's pitch:
+
+=======  ======  ============  ===========  ==========
+Net      Straps  First x       Last x       Pitch
+=======  ======  ============  ===========  ==========
+``VSS``  15      5.1 um        184.3 um     12.8 um
+``VDD``  15      8.3 um        187.5 um     12.8 um
+=======  ======  ============  ===========  ==========
+
+The grid under the straps is the block's (section 3.1). One instance
+draws 89.9 mW on the testbench's workload at TT (signoff-22, estimate):
+57.4 mW in the macros, 12.7 mW in the clock network, 14.2 mW
+sequential and 5.6 mW combinational; 48.4 mW internal, 8.3 mW
+switching and 1.2 mW leakage power. Its static drop with every strap
+held at the supply is 1.11% on ``VDD`` (7.77 mV, at a macro's clock
+leaf buffer in lane 3) and 0.84% on ``VSS`` (5.88 mV), which leaves
+the top 1.89% and 2.16% of the 3% per rail.
+
+11.4 Clock
+----------
+
+``clk`` is on M4 on the west edge at y = 43.596 um, as in the block.
+It drives two ``BUFx24_ASAP7_75t_L`` cells, ``delaybuf_18_clk`` and
+the tree root ``clkbuf_0_clk``. With the block's ``BUFx8_ASAP7_75t_L``
+as the driver, the clock driver report (``make four-own-checks``, a
+session for each corner, late derate) gives:
+
+======  =========  ===============  ==================================
+Corner  Load (fF)  Rise at the pin  Rise delay to the nearer buffer
+======  =========  ===============  ==================================
+SS      27.1       51.3 ps          24.0 ps
+TT      27.5       29.5 ps          19.5 ps
+FF      28.0       15.0 ps          17.7 ps
+======  =========  ===============  ==================================
+
+Of the load, 22.6 fF is wire, against 13.7 fF in the block. The root
+buffer ``clkbuf_0_clk`` is reached at 47.6 ps with a rising transition
+of 123.5 ps at SS, which the sign-off's clock slew limit does not cover
+since it applies at the registers. The clock arrivals at the 11,227
+register clock pins, midway between early and late with 5% OCV, are
+listed below (own clock check):
+
+======  ========  ==================  ========  ==================  ===============
+Corner  Mean      Range               Spread    Early to late       Port offset
+======  ========  ==================  ========  ==================  ===============
+SS      319.4 ps  269.2 to 353.7 ps   84.4 ps   250.1 to 379.5 ps   31.4 ps
+TT      247.9 ps  211.1 to 277.0 ps   65.9 ps   196.4 to 297.0 ps   24.8 ps
+FF      207.3 ps  177.8 to 233.4 ps   55.6 ps   165.6 to 250.0 ps   21.4 ps
+======  ========  ==================  ========  ==================  ===============
+
+The mean insertion delay is 70 ps longer than the block's at SS, so a
+top that holds both products balances each to its own mean. The port
+offset is the largest distance of the 246 port registers from the
+mean (signoff-22), against 44.4 ps. The eight macros are clocked 8.8
+to 29.1 ps after the register mean at SS, and the 92 clock gates 50.3
+to 145.5 ps before it.
+
+11.5 What Differs for the Top
+-----------------------------
+
+- The outline, the pin positions of section 11.2, the supply straps
+  and the timing views are the derivative's own; the abstract, Liberty
+  views, hand-off SDCs, netlist, SPEF, GDS and scan description are
+  written by the block's targets from the derivative's layout
+  (``make four-views``) and checked by the same views checks
+  (``make four-handoff``).
+- The port budgets of section 6.2 hold unchanged, counted from the
+  derivative's own reference register in its hand-off SDCs.
+- The power per instance is about 1.85 times the block's, and the
+  grid over the larger die must feed 30 straps.
+- The eight chains hold 11,087 flops, 1,385 to 1,387 each, on the
+  block's scan pins; the scan description gives their order.
+- The spare clusters cover the configuration registers and the
+  pattern lock too (specification, section 17.6).

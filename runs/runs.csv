@@ -70,3 +70,14 @@ four-route-02,4,route,13.2,0.0,9.0,0,0,13047,81003,,4400,four-route-02.rst
 signoff-15,4,signoff,13.2,0.0,1.5,0,0,13047,81003,,1100,four-route-02.rst
 four-route-03,4,route,16.6,0.0,15.0,0,0,13285,83336,,5000,four-route-03.rst
 signoff-16,4,signoff,16.7,0.0,14.4,0,0,13285,83336,,1100,four-route-03.rst
+route-09,2,route,11.4,0.0,8.8,0,0,7604,47114,,3222,release-20.rst
+signoff-17,2,signoff,11.4,0.0,8.8,0,0,7604,47114,,768,release-20.rst
+spare-03,2,eco,12.3,0.0,8.9,0,0,7605,47116,,510,release-20.rst
+signoff-18,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,850,release-20.rst
+four-route-04,4,route,-11.2,-11.2,14.2,0,1,13288,,,8303,release-20.rst
+signoff-19,4,signoff,-11.2,-11.2,14.2,0,1,13288,,,1114,release-20.rst
+signoff-20,2,signoff,11.4,0.0,8.8,0,0,7604,47114,,1356,release-20.rst
+signoff-21,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,1364,release-20.rst
+four-route-05,4,closure,10.3,0.0,15.0,0,0,13290,83383,,1868,release-20.rst
+signoff-22,4,signoff,10.3,0.0,15.0,0,0,13290,83383,,821,release-20.rst
+signoff-23,4,signoff,10.3,0.0,15.0,0,0,13290,83383,,933,release-20.rst

@@ -6,15 +6,31 @@ cumbia_pre,core_area_um2,16852.1
 cumbia_pre,die_area_um2,18129.5
 cumbia_pre,excepted_endpoints,4
 cumbia_pre,exceptions,4
-cumbia_pre,hold_slack_ns,0.00892
+cumbia_pre,hold_slack_ns,0.008816
 cumbia_pre,max_delays_ns,10.8888
 cumbia_pre,outline_ratio,1.25022
 cumbia_pre,period_ns,0.8888
-cumbia_pre,power_mw,48.5587
-cumbia_pre,setup_slack_ns,0.011398
+cumbia_pre,power_mw,48.5592
+cumbia_pre,setup_slack_ns,0.011444
 cumbia_pre,synth_cells,43964
 cumbia_pre,timed_endpoints,28060
-cumbia_pre,wire_length_um,249769
+cumbia_pre,wire_length_um,249724
+cumbia_pre_4lane,bench_port_transform_cycles,5412
+cumbia_pre_4lane,bench_transform_cycles,5457
+cumbia_pre_4lane,cell_area_um2,13289.7
+cumbia_pre_4lane,core_area_um2,30447.6
+cumbia_pre_4lane,die_area_um2,32156.5
+cumbia_pre_4lane,excepted_endpoints,4
+cumbia_pre_4lane,exceptions,4
+cumbia_pre_4lane,hold_slack_ns,0.014965
+cumbia_pre_4lane,max_delays_ns,10.8888
+cumbia_pre_4lane,outline_ratio,1.25017
+cumbia_pre_4lane,period_ns,0.8888
+cumbia_pre_4lane,power_mw,89.908
+cumbia_pre_4lane,setup_slack_ns,0.010341
+cumbia_pre_4lane,synth_cells,75282
+cumbia_pre_4lane,timed_endpoints,45974
+cumbia_pre_4lane,wire_length_um,449562
 cumbia_pre_eco,bench_port_transform_cycles,5412
 cumbia_pre_eco,bench_transform_cycles,5457
 cumbia_pre_eco,cell_area_um2,7604.59

@@ -1,58 +1,128 @@
 # Cumbia-PRE
 
 Cumbia-PRE is the pulse-response extraction engine of a serial-data
-analyzer's acquisition ASIC: one flat ASAP7 block, `cumbia_pre`, at
-1.125 GHz (888.8 ps) at SS. It locks to the PRBS9 pattern of one
-channel's acquisition stream, folds the samples of two phase lanes over
-1 to 256 pattern periods into `fakeram_256x64` memories, runs a fast
-m-sequence transform in each lane and sends the least-squares pulse
-response, the main cursor and the ISI, crosstalk and residual energies
-on a 96-bit valid/ready stream. The acquisition stream also leaves
-unchanged, five cycles later, for the trace memory. The specification
-is `doc/specification.rst`.
+analyzer's acquisition ASIC, a flat ASAP7 hard macro at 1.125 GHz
+(888.8 ps) at SS. It locks to the PRBS9 pattern of one channel's
+acquisition stream, folds the samples of its phase lanes over 1 to 256
+pattern periods into `fakeram_256x64` memories, runs a fast m-sequence
+transform in each lane and sends the least-squares pulse response, the
+main cursor and the ISI, crosstalk and residual energies on a 96-bit
+valid/ready stream. The acquisition stream also leaves unchanged, five
+cycles later, for the trace memory. The specification is
+`doc/specification.rst`.
 
-![Release 1.2 layout by unit: lane 0 blue, lane 1 cyan, sequencer red, configuration orange, result unit green, macros grey, spare clusters as grey dots, the six used spares in magenta and the 16 rerouted nets in black](doc/layout.png)
+## Release 2.0
 
-## Four-lane derivative
+Release 2.0 holds two products, which `make release` builds and signs
+off side by side from a fresh clone (run release-20):
 
-`cumbia_pre_4lane` is the same engine at four lanes, with eight macros
-on an outline of its own (die 200.502 x 160.380 um), the block's ports,
-clock, modes and budgets, and release 1.2's `STATUS` clear. One record
-covers the four phases, and result bits 79:40 carry the taps of lanes 2
-and 3. Its RTL, model, bench and documents are release 1.2's with the
-patch series in `four_lane/patches/`, which make applies to a copy in
+| Product | Cell | Lanes, macros | Die | Layout | Sign-off |
+|---|---|---|---|---|---|
+| The block, release 1.2 | `cumbia_pre` | 2, four `fakeram_256x64` | 150.552 x 120.420 um | route-07's database with release 1.2's metal-only ECO, unchanged | **SIGNOFF PASS** (signoff-18, release run signoff-21) |
+| The four-lane derivative | `cumbia_pre_4lane` | 4, eight `fakeram_256x64` | 200.502 x 160.380 um | run release-20, after its closure stage | **SIGNOFF PASS** (signoff-22, release run signoff-23) |
+
+| `cumbia_pre`, release 1.2 | `cumbia_pre_4lane` |
+|---|---|
+| ![Release 1.2 layout by unit: lane 0 blue, lane 1 cyan, sequencer red, configuration orange, result unit green, macros grey, spare clusters as grey dots, the six used spares in magenta and the 16 rerouted nets in black](doc/layout.png) | ![Four-lane layout of run release-20 by unit: lanes 0 to 3 blue, cyan, purple and brown, sequencer red, configuration orange, result unit green, macros grey, spare clusters as grey dots](doc/layout_4lane.png) |
+
+The figures of this README come from run release-20: `make release` in
+a fresh clone with an empty build folder at commit 8839d98, at 8
+threads a flow stage. It built and recorded all three products and
+stopped at the derivative's recorded sign-off, which failed setup by
+11.2 ps and had one deck marker (signoff-19). The clone was pulled to
+commit 90f0f41, which adds the closure stage and changes no input of
+the block's or release 1.2's stages, and the rest of the release
+recipe ran there command by command: the derivative's closure, GDS and
+SPEF (`make four-gds four-spef`), its recorded sign-off (signoff-22),
+views, own checks and views checks, and the release runs of the three
+configurations with the own faults. `make release` has not yet run end
+to end on a commit with the closure stage. The derivative's RTL is
+frozen at commit d5c3563 (its specification, section 17.9).
+
+### What `make signoff` builds and signs off
+
+- The four-lane derivative (`make four-signoff`): the patched copy of
+  its RTL, its flow from synthesis to GDS with the closure stage, the
+  whole `signoff run signoff/cumbia_pre_4lane.toml`, its views, own
+  checks and views checks.
+- Release 1.1's frozen design (`make frozen-signoff`): its flow from
+  the frozen RTL and `signoff run signoff/cumbia_pre.toml`. It keeps
+  the block buildable; it is not the released layout.
+- Release 1.2's ECO (`make eco-signoff`): the spare-cell patch on
+  route-07's committed database, `signoff run
+  signoff/cumbia_pre_eco.toml`, the views, own checks, views checks and
+  abstract comparison. This is the block that release 2.0 hands off.
+
+`make release` runs the derivative's chain beside the block's: each
+product's sign-off with `--record`, then its `--release` run against
+that record, then the own faults of the derivative and of release 1.2.
+
+### Closed in release 2.0
+
+- The derivative is signed off in both modes at SS, TT and FF with the
+  block's bars, hold at least +6 ps included (signoff-22, -23).
+- Its spare clusters cover the configuration registers and the pattern
+  lock (two and one), the item that release 1.2 left open.
+- Synthesis repeats between runs and checkouts: it runs under
+  `setarch -R`, which removed the netlists' run-to-run variation in
+  buffer order (run release-20), the likely cause of route-08's 16
+  lines.
+- The block and release 1.2 still build and pass: the frozen rebuild
+  synthesized 43,964 cells and passed (signoff-17, -20), and release
+  1.2's ECO gave its figures to the last digit (signoff-18, -21).
+
+### Open
+
+See "Open items and weaknesses" below. In short: `make release` has
+not run end to end on a commit with the closure stage; the derivative's
+configuration registers settle in the middle band rather than the west
+strip; its ECO needs a third round and a pin-tab route to close, and
+its 15 ps hold margin doubles the hold buffers; the completed-record
+count is checked only to 64 at four lanes; a rebuild differs from
+placement on (mirroring ties), and the released block carries one net
+of the pattern that gave the derivative's deck marker, outside the
+windows that its sign-off drew.
+
+## The four-lane derivative
+
+`cumbia_pre_4lane` is the engine at four lanes, with eight macros on an
+outline of its own, the block's ports, clock, modes and budgets, and
+release 1.2's `STATUS` clear. One record covers the four phases, and
+result bits 79:40 carry the taps of lanes 2 and 3. Its RTL, model,
+bench and documents are release 1.2's with the patch series in
+`four_lane/patches/`, which make applies to a copy in
 `four_lane/source` inside the checkout; its flow runs the block's
-stages with the settings of `four_lane/settings.tcl` (`make four-place`,
-`make four-route`, ...). Its specification is section 17 of the
-patched copy's specification, and the interface document's section 4
-says what a user sees differently.
+stages with the settings of `four_lane/settings.tcl` and the closure
+stage (`make four-place`, `make four-route`, ...). Its specification is
+section 17 of the patched copy's specification, the interface
+document's section 4 says what a user sees differently, and the
+integration notes' section 11 what a top sees differently.
 
-![Four-lane layout of run four-route-02 by unit: lanes 0 to 3 blue, cyan, purple and brown, sequencer red, configuration orange, result unit green, macros grey](doc/layout_4lane.png)
+| Target | Limit | `cumbia_pre_4lane` (release-20, signoff-22) |
+|---|---|---|
+| Setup, func, 888.8 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +10.3 ps at SS, +120.2 at TT, +157.7 at FF |
+| Hold, func and shift | >= +6 ps (specification, section 14) | +29.6 ps at SS, +19.2 at TT, +15.0 at FF |
+| Setup, shift, 10 ns | slack >= 0 | +6.73 ns at SS |
+| Outline | 1.25 : 1; 32,156 to 32,157 um2 from the RTL freeze | die 200.502 x 160.380 um (1.2502), 32,156.5 um2 |
+| Placed cells | at most 144,000 logic cells (limits) | 75,282 synthesized; 83,383 in the final netlist (4,944 hold buffers) plus 8 macros and 4,294 taps |
+| SLVT share | at most 35% | 59 cells, 0.07% |
+| Cycles per transform | at most 5,800 | 5,457 (5,412 at the ports) |
+| Bench, gate-level runs | every run passes | 12 of 12 on the RTL, the synthesized and the final netlist |
+| Line and branch coverage | 90% | 99.2% lines, 98.6% branches |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95.0% |
+| Signal layers | M1 to M7 | M1 to M7, 449.6 mm of wire |
+| Routing and DRC | no marker | 0 router markers; 0 deck markers in the rules judged (72 of 357 windows); LVS clean |
+| Static IR drop | 3% per rail | 1.11% VDD, 0.84% VSS at 89.9 mW (57.4 mW in the macros, estimate) |
+| Clock | port registers within 44.4 ps of the mean, 60 ps slew | 31.4 ps from the mean 319.4 ps at SS; worst clock slew 52.9 ps at TT |
+| Scan | full scan, 8 chains | 11,087 flops in 8 chains of 1,385 to 1,387, flushed and equal to the handed-off description |
 
-The derivative is **not signed off**: it has no recorded or release
-sign-off yet. Its layout of run four-route-03 (made in a second
-checkout at commit e1a6cc5, outside make) passes every check of
-signoff-16 but `record`:
-
-| Target | Limit | Four-route-03 (signoff-16) | Four-route-02 (signoff-15) |
-|---|---|---|---|
-| Setup, func | slack >= 0 | +16.7 ps at SS | +13.2 ps |
-| Hold, every endpoint and input port | >= +6 ps | +14.4 ps | **+1.5 ps** |
-| Port registers' clock | within 44.4 ps of the mean | 32.4 ps at SS | **47.8 ps** |
-| Slew | 320 ps | 297 ps | **331 ps** |
-| Cycles per transform | at most 5,800 | 5,457 | 5,457 |
-| Static IR drop | 3% per rail | 1.12% VDD, 0.84% VSS at 89.9 mW, 32 mW of it in the macros | 1.11%, 0.83% |
-| Routing, DRC, LVS | no marker | 0, 0 (72 of 357 windows), clean | same |
-| Bench, gate level, coverage, mutants | pass | pass; 99.2% lines, 98.6% branches; 29 of 30 and 19 of 20 | same |
-| Cells | about 77,000 after repair | 75,297 synthesized; 83,336 placed (4,895 hold buffers, 59 SLVT) plus 4,294 taps | 81,003 |
-
-Runs four-place-01 and four-place-02 derive the outline and take the
+Runs four-place-01 and four-place-02 derived the outline and took the
 residual adder's operand decode off its path (patch 02), four-route-01
-and four-route-02 record the first full runs, four-route-03 the fixes
-of signoff-15, and repeat-02 shows the block's stages unchanged by the
-product settings.
+to four-route-03 were the first full runs in a second checkout,
+repeat-02 showed the block's stages unchanged by the product settings,
+and release-20 is the release build with its closure.
 
-## Release 1.2
+## The block: release 1.2
 
 This is release 1.2 of the block. It is release 1.1 with one
 functional change: a write to `STATUS` clears the bit-error count,
@@ -80,8 +150,18 @@ record 18 of 18. Every own check, views check and planted fault passed
 (checks-06). `signoff/pending` is empty. The whole run took 5,507 s
 after the flow's 3,148 s.
 
+Release 2.0's run release-20 made release 1.2 again from the committed
+base in a fresh clone: its recorded sign-off (signoff-18) passed with
+every figure equal to signoff-12's to the last digit, its release run
+(signoff-21) passed with its record 18 of 18, and its views, own
+checks, views checks, abstract comparison and planted faults passed.
+
 The frozen design's RTL and scripts are as in release 1.1, so `make`
 still builds release 1.1 from its RTL (RTL frozen at commit a822eea).
+Two changes of release 2.0 reach its flow without changing its
+results: synthesis runs under `setarch -R`, and the finish stage reads
+the closure stage's output, which for the block is a copy of the ECO
+stage's database (its finish wrote the same bytes, run release-20).
 The RTL, model, testbench, cases and documents of release 1.2 are
 patches in `eco/` that make applies to a copy under `eco/source`,
 and `signoff/cumbia_pre_eco.toml` is the ECO's sign-off configuration.
@@ -145,29 +225,31 @@ path through the patch has +139.2 ps of setup at SS, from
 and +78.0 ps of hold at FF (run spare-01, own timing session). The
 AOI21 drives its 17 loads with a 183 ps slew at SS.
 
-## Targets and results
+## Targets and results of the block
 
 The table gives each target of the specification against the ECO's
-layout (spare-02, signed off by signoff-12), the rebuilt frozen design
-(route-08, signoff-11) and release 1.1 (route-07, signoff-09).
+layout (spare-02, signed off by signoff-12; run release-20 rebuilt it
+and signoff-18 gave the same figures to the last digit), the frozen
+design as release-20 rebuilt it (signoff-17) and release 1.1 (route-07,
+signoff-09).
 
 | Target | Limit | Release 1.2 | Frozen rebuild | Release 1.1 |
 |---|---|---|---|---|
-| Setup, func, 888.8 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +12.3 ps at SS, +150.5 at TT, +193.1 at FF | +11.4, +149.5, +193.2 | +12.3, +150.5, +194.1 |
-| Hold, func and shift, 8 ps uncertainty | >= +6 ps (specification, section 14) | +23.8 ps at SS, +13.9 at TT, +8.9 at FF | +25.0, +14.0, +8.9 | +23.8, +13.9, +8.9 |
+| Setup, func, 888.8 ps, 5% OCV, 27 ps uncertainty | slack >= 0 | +12.3 ps at SS, +150.5 at TT, +193.1 at FF | +11.4, +148.6, +191.7 | +12.3, +150.5, +194.1 |
+| Hold, func and shift, 8 ps uncertainty | >= +6 ps (specification, section 14) | +23.8 ps at SS, +13.9 at TT, +8.9 at FF | +24.8, +14.0, +8.8 | +23.8, +13.9, +8.9 |
 | Setup, shift, 10 ns | slack >= 0 | +6.78 ns at SS | +6.78 ns | +6.78 ns |
 | Frozen layout | every kind kept | ports, clock tree, base layers, pins, pin order and outline unchanged; 0 cells added, removed, resized or moved; 16 nets rerouted | | |
 | Equivalence | proved | final netlist equal to the patched RTL's synthesis and to the patched RTL on every output, register, clock, reset and macro input | | |
-| Placed cells | about 48,000 | 47,116 in the final netlist plus 2,732 taps, 506 spares of which 6 used; 44,063 synthesized from the patched RTL | 47,110, 43,964 synthesized | 47,116 |
+| Placed cells | about 48,000 | 47,116 in the final netlist plus 2,732 taps, 506 spares of which 6 used; 44,063 synthesized from the patched RTL | 47,114, 43,964 synthesized | 47,116 |
 | Outline | 1.25 : 1; 18,129 to 18,130 um2 | die 150.552 x 120.420 um (1.2502), 18,129.5 um2 | same | same |
 | Cycles per transform | at most 5,800 | 5,457 (5,412 at the ports) | 5,457 | 5,457 |
 | Bench, gate-level runs | every run passes | 12 of 12 on the patched RTL, its synthesis and the ECO's netlist | 12 of 12 | 12 of 12 |
 | Line and branch coverage | 90% | 98.8% lines, 98.4% branches | same | same |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | same | same |
-| Signal layers | M1 to M7 | M1 to M7, 250.0 mm of wire | 249.8 mm | 249.8 mm |
+| Signal layers | M1 to M7 | M1 to M7, 250.0 mm of wire | 249.7 mm | 249.8 mm |
 | Routing and DRC | no marker | 0 router markers; 0 deck markers in the rules judged (42 of 208 windows); LVS clean | same | same |
-| Static IR drop | 3% per rail | 0.85% VDD, 0.78% VSS at 48.6 mW | 0.85%, 0.79% | 0.85%, 0.78% |
-| Clock | port registers within 44.4 ps of the mean, 60 ps slew | port registers within 11.9 ps of the mean 248.4 ps at SS, worst clock slew 24.8 ps | 13.0 ps of 250.1 ps, 24.6 ps | 11.9 ps, 24.8 ps |
+| Static IR drop | 3% per rail | 0.85% VDD, 0.78% VSS at 48.6 mW | 0.85%, 0.78% | 0.85%, 0.78% |
+| Clock | port registers within 44.4 ps of the mean, 60 ps slew | port registers within 11.9 ps of the mean 248.4 ps at SS, worst clock slew 24.8 ps | 12.5 ps of 249.1 ps, 24.8 ps | 11.9 ps, 24.8 ps |
 | Scan | full scan, 8 chains | 6,788 SDFH flops in 8 chains, flushed and equal to the handed-off description | | |
 
 ### Rebuilds
@@ -189,23 +271,43 @@ the same build, so this does not affect it.
 
 ## Open items and weaknesses
 
-Nothing is open in `signoff/pending` for the block and release 1.2.
-The four-lane derivative is not signed off (see its section above):
+Nothing is open in `signoff/pending` for either product. These stand
+beside the derivative's sign-off:
 
-- Its passing layout (run four-route-03) was made outside make in a
-  second checkout; the recorded and release sign-offs need the whole
-  flow again from a fresh clone (`make release`), which has not run.
-- The 15 ps hold margin of its ECO doubled the hold buffers (4,895); a
-  smaller margin was not tried.
+- Release 2.0's run is split: `make release` ran at commit 8839d98 up
+  to the derivative's failing recorded sign-off, and the rest of its
+  recipe ran by hand in the same clone at commit 90f0f41 (run
+  release-20). A fresh clone of the current commit has not been taken
+  through `make release` in one run; at 8 threads that takes about
+  five hours, the derivative's flow alone about 2.8.
+
+- Its ECO closes only with the closure stage: the second round's hold
+  buffers cost a lane 2 path 17.6 ps in routing (signoff-19, -11.2 ps),
+  and a third round on the extracted result brought it to +10.3 ps. The
+  hold repair does not keep a setup margin of its own, which would
+  treat the cause in the first two rounds; that needs a change of the
+  ECO script and a new run of both products' ECO stages, not made.
+- The 15 ps hold margin of its ECO doubles the hold buffers (4,944
+  against 2,569 at 9 ps in run four-route-02); a smaller margin was not
+  tried.
+- Its first ECO round routed 56,314 nets again, because two retries on
+  pins without access point cleared ever wider neighbourhoods; it took
+  2,639 s of the flow's 8,303 s.
 - Its configuration registers settle in the middle band east of the
   field's centre line, not in the west strip of the plan; the floorplan
   check holds them west of the east strip, as in the block.
-- Its RTL is not frozen, its outline is not a goal yet, no record or
-  release run exists, and its views, own checks on the final layout and
-  integration notes are not written.
 - The bench checks the completed-record count only up to 64 at four
-  lanes (bit 7 of it is a surviving mutant), to stay within the 40 s
-  budget of the runs.
+  lanes (bit 7 of it is a surviving mutant), since the requirements'
+  40 s for all runs together leaves no room for the 64 more records of
+  bit 7, and the bench has its twelve runs.
+- The router joined access points of a pin by M1 across the pin's own
+  sideways tab on 4 nets of the derivative, 3 of the frozen rebuild and
+  1 of release 1.2 (`make report-pin-tabs`). The deck found one of them
+  (signoff-19); the closure stage routes them again above M1 for the
+  derivative. The block's and release 1.2's nets stay as they are, and
+  their sign-offs drew windows (42 of 208) that need not hold them.
+- The derivative's sign-off drew 72 of the die's 357 windows for its
+  deck.
 
 The following stand beside the block's sign-off:
 
@@ -249,12 +351,14 @@ The following stand beside the block's sign-off:
 - In MX only one of the two pin layers lies on the kit's tracks, since
   the M4 and M6 track offsets do not mirror alike.
 - Rebuilds of one commit differ from placement on, as stated above.
-  The patched copies now lie inside the checkout, and the syntheses of
-  release 1.2's and the derivative's copies repeat byte for byte
-  between checkouts (run repeat-02). The 16 lines that release 1.2 saw
-  differ came from route-08's own synthesis, which differs from
-  route-07's and from every later one in the order of four nets; its
-  cause was not found.
+  Synthesis itself varied between runs of one input in the order of
+  the buffers that insbuf adds (run release-20: three netlists in seven
+  runs of the block), with address-space randomization as the cause;
+  it now runs under `setarch -R`, and six runs so made repeated. The
+  16 lines of route-08's synthesis are most likely that variation, not
+  the checkout; route-08's netlist was not kept, so this was not
+  compared. Whether `setarch -R` also fixes the placer's mirroring ties
+  was not tried.
 - The macros are clocked after the register mean at SS and the clock
   gates ahead of it (section 4 of the integration notes).
 - The detailed route stage reports its router markers without failing
@@ -304,8 +408,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make release
 
 `make signoff` builds and signs off every product: the four-lane
-derivative (`make four-signoff`: its flow, `signoff run
-signoff/cumbia_pre_4lane.toml`, views, own checks and views checks),
+derivative (`make four-signoff`: its flow with the closure stage,
+`signoff run signoff/cumbia_pre_4lane.toml`, views, own checks and
+views checks),
 the frozen design and release 1.2's ECO; `make -j2` runs the derivative
 beside the block. For the block it builds the frozen design from RTL to GDS and runs
 `signoff run signoff/cumbia_pre.toml` whole (both modes, SS, TT and
@@ -316,13 +421,14 @@ writes the ECO's layout (`make eco-layout`, under `build/eco/flow/`),
 runs `signoff run signoff/cumbia_pre_eco.toml` whole, writes the
 hand-off views from the ECO's database (`make eco-views`), and runs
 the own checks, both views checks and the abstract comparison on it
-(`make eco-own-checks eco-handoff`). `make release` runs `make -j2
-signoff` with `--record`, then `signoff run --release` of each
-configuration against its record (`build/signoff/release`,
-`build/signoff/eco_release` and `build/signoff/four_release`), then the
-own faults (`make eco-own-faults four-own-faults`). The derivative's
-release run has not been made. `make frozen-handoff` builds release 1.1's views and
-checks on the frozen design instead.
+(`make eco-own-checks eco-handoff`). `make release` runs two chains
+side by side: the derivative's (`make four-signoff` with `--record`,
+its `signoff run --release` into `build/signoff/four_release`, `make
+four-own-faults`) and the block's (the frozen design's recorded and
+release runs into `build/signoff/release`, release 1.2's into
+`build/signoff/eco_release`, then `make eco-own-faults`). `make
+frozen-handoff` builds release 1.1's views and checks on the frozen
+design instead.
 
 The ECO's configuration holds a `[frozen]` table against the base
 (ports, clock tree, base layers, pins, pin order and outline), compares
@@ -357,11 +463,13 @@ for the top in release 1.2.
 
 | Target | Does |
 |---|---|
-| `make synth floorplan pdn place gates spares tree scan cts global-route route eco finish gds` | Flow stages, one database each under `build/flow/` |
+| `make synth floorplan pdn place gates spares tree scan cts global-route route eco closure finish gds` | Flow stages, one database each under `build/flow/`; `closure` copies the ECO's database unless `CLOSURE=1` |
 | `make spef` | Extracts the final database as the sign-off does |
 | `make four-STAGE` | A flow stage of the four-lane derivative (`four-synth` to `four-spef`), under `build/four_lane/flow/` |
 | `make four-source`, `four-model-test`, `four-fault` | The derivative's patched copy, its model tests, and a planted fault on the copy |
 | `make four-views`, `four-own-checks`, `four-handoff`, `four-own-faults` | The derivative's views, own checks, views checks and own faults |
+| `make four-picture` | Renders `doc/layout_4lane.png` from the derivative's final database |
+| `make report-pin-tabs` | Lists the nets whose routed M1 crosses a sideways M1 tab of their own pin (`PIN_TAB_ODB`, default the final database) |
 | `make bench` | The twelve bench runs locally with Verilator |
 | `make vectors` | Regenerates `tests/cases/` from the model |
 | `make check-faults` | Plants faults in the placed design and runs the checks on each |
