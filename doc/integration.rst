@@ -18,7 +18,9 @@ packetizer on its east edge. An instance is placed in R0 or MX, which
 keeps the acquisition edge on the west. MX reverses the order of the
 pins along both edges.
 
-This document describes release 1.2 of the block. Release 1.2 is
+This document describes the block as release 2.0 hands it off, which
+is release 1.2 unchanged, and in section 11 the four-lane derivative
+``cumbia_pre_4lane`` that release 2.0 adds. Release 1.2 is
 release 1.1 with one functional change, made as a metal-only ECO: a
 write to ``STATUS`` clears the bit-error count (specification, revision
 history). Its layout is route-07's final database, the layout of

@@ -222,3 +222,39 @@ Check                       Result
 
 The freeze distances of the stall report equal run four-route-02's
 (the placement is the same).
+
+Release run and own faults of the derivative
+--------------------------------------------
+
+``signoff run signoff/cumbia_pre_4lane.toml --release`` (signoff-23,
+``-j 10``) passed 30 checks with its record 18 of 18:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 99 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cumbia_pre_4lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make four-own-faults`` (1,830 s) caught every planted fault: the 15
+floorplan and gate faults on copies of the derivative's placement, the
+reset check's fault (2 unknown outputs), the scan check's three (one of
+them with 300 flops left out of the chains), the spares and
+clocks faults, the views check's three (29, 3 and 1 rows over the
+tolerance) and the physical views check's four (an obstruction over a
+pin, the straps obstructed, the block's area in the SS view, and the
+keep-out boxes obstructed, which left 102 pins without access in MX).
+
+The CI check of commit 1c5d333 in a fresh clone passed in 678 s, and
+its syntheses of the block and the derivative, under ``setarch -R``,
+equal the release clone's byte for byte.
+
+Wall time
+---------
+
+``make release`` ran from 22:09 to 00:48 (the derivative's failing
+recorded sign-off); the block's and the ECO's chains had ended before.
+The hand-run remainder took about 1 h 50 min: closure 1,868 s, recorded
+sign-off 821 s, views 464 s, own checks and views checks 961 s, release
+run 933 s and own faults 1,830 s of the derivative, partly side by
+side, and the block's two release runs (1,356 and 1,364 s, side by
+side) and release 1.2's own faults (866 s) beside them.

@@ -116,6 +116,15 @@ integration notes' section 11 what a top sees differently.
 | Clock | port registers within 44.4 ps of the mean, 60 ps slew | 31.4 ps from the mean 319.4 ps at SS; worst clock slew 52.9 ps at TT |
 | Scan | full scan, 8 chains | 11,087 flops in 8 chains of 1,385 to 1,387, flushed and equal to the handed-off description |
 
+On the closed layout the derivative's own checks (floorplan, reset,
+scan flush against its scan description, spares, clocks, stall report,
+clock driver) and both views checks passed, and `make four-own-faults`
+caught every planted fault (run release-20). The freeze paths after
+routing: the ready freeze reaches 208 endpoints at +104.0 ps of setup
+at SS and +17.9 ps of hold at FF, the gap freeze 292 at +167.0 and
++40.0 ps, and the whole `stall_broadcast` group 2,846 at +17.6 and
++15.1 ps, with no copy of either freeze.
+
 Runs four-place-01 and four-place-02 derived the outline and took the
 residual adder's operand decode off its path (patch 02), four-route-01
 to four-route-03 were the first full runs in a second checkout,
