@@ -500,8 +500,9 @@ for the top in release 1.2.
 | `constraints/` | SDC files by clock and interface, and one per mode |
 | `flow/` | Flow stages (Tcl and OpenDB Python) |
 | `checks/` | The project's own checks and their planted faults |
-| `signoff/` | Sign-off configurations of the frozen design and of the release 1.2 ECO, locked limits and open items |
-| `mk/` | Make rules of the own checks, the hand-off views and the release 1.2 ECO |
+| `signoff/` | Sign-off configurations of the frozen design, the release 1.2 ECO and the four-lane derivative, locked limits and open items |
+| `mk/` | Make rules of the own checks, the hand-off views, the release 1.2 ECO and the four-lane derivative |
 | `doc/` | Specification, interface, microarchitecture, review table |
 | `runs/` | Run table and records |
 | `eco/` | Release 1.2: patches, spare-cell patch list and script, base database, planted faults |
+| `four_lane/` | The four-lane derivative: patch series, product settings, file list and planted fault (its patched copy `four_lane/source` is made by make and not committed) |
