@@ -56,8 +56,8 @@ INPUTS_scan      := $(FLOW_OUT)/5_1_tree.odb flow/scan_chains.py $(SETTINGS)
 INPUTS_cts       := $(FLOW_OUT)/5_2_scan.odb flow/repair.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
 INPUTS_groute    := $(FLOW_OUT)/5_cts.odb flow/global_route.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
 INPUTS_droute    := $(FLOW_OUT)/6_1_route.odb flow/detail_route.tcl $(SETTINGS) flow/backend_settings.tcl
-INPUTS_eco       := $(FLOW_OUT)/6_2_route.odb flow/extract.tcl flow/eco.tcl flow/port_reference.tcl flow/port_timing.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
-INPUTS_closure   := $(FLOW_OUT)/6_3_eco.odb flow/extract.tcl flow/eco.tcl flow/port_reference.tcl flow/port_timing.tcl flow/pin_tab_wires.py flow/reroute.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_eco       := $(FLOW_OUT)/6_2_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/port_reference.tcl flow/port_timing.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_closure   := $(FLOW_OUT)/6_3_eco.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/port_reference.tcl flow/port_timing.tcl flow/pin_tab_wires.py flow/reroute.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
 INPUTS_finish    := $(FLOW_OUT)/6_3_closure.odb flow/finish.tcl $(SETTINGS) flow/backend_settings.tcl
 INPUTS_extract   := $(FLOW_OUT)/6_final.odb flow/extract.tcl $(SETTINGS)
 
@@ -161,14 +161,26 @@ $(FLOW_OUT)/6_1_route.odb: $(STAMPS)/groute.hash
 $(FLOW_OUT)/6_2_route.odb: $(STAMPS)/droute.hash
 	$(call run,$(OPENROAD) flow/detail_route.tcl,6_2_route)
 
+# An ECO round's routing, in up to four tries of a process each
+# (flow/eco_route.tcl): $(1) the round, $(2) its name in the logs, $(3)
+# more of the environment
+define eco_route
+	$(call run,env $(3) ECO_ROUND=$(1) ECO_TRY=1 $(OPENROAD) flow/eco_route.tcl,6_3_route_$(2)_1)
+	$(call run,env $(3) ECO_ROUND=$(1) ECO_TRY=2 $(OPENROAD) flow/eco_route.tcl,6_3_route_$(2)_2)
+	$(call run,env $(3) ECO_ROUND=$(1) ECO_TRY=3 $(OPENROAD) flow/eco_route.tcl,6_3_route_$(2)_3)
+	$(call run,env $(3) ECO_ROUND=$(1) ECO_TRY=4 $(OPENROAD) flow/eco_route.tcl,6_3_route_$(2)_4)
+endef
+
 # The ECO reads parasitics extracted in a session of their own, since
 # extraction drops the router's patches from the database in memory. Its
 # second round repairs what the first round's routing left.
 $(FLOW_OUT)/6_3_eco.odb: $(STAMPS)/eco.hash
 	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_2_route.odb EXTRACT_SPEF=$(FLOW_OUT)/6_2_route.spef $(OPENROAD) flow/extract.tcl,6_3_extract)
 	$(call run,env ECO_ROUND=1 $(OPENROAD) flow/eco.tcl,6_3_eco_1)
+	$(call eco_route,1,1)
 	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_3_eco_1.odb EXTRACT_SPEF=$(FLOW_OUT)/6_3_eco_1.spef $(OPENROAD) flow/extract.tcl,6_3_extract_1)
 	$(call run,env ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,6_3_eco_2)
+	$(call eco_route,2,2)
 
 # A product that sets CLOSURE = 1 gets one more ECO round on the
 # extracted result of the second, in a folder of its own, and then has
@@ -187,6 +199,7 @@ $(FLOW_OUT)/6_3_closure.odb: $(STAMPS)/closure.hash
 	ln -s ../6_3_eco.odb $(CLOSURE_DIR)/6_3_eco_1.odb
 	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_3_eco.odb EXTRACT_SPEF=$(CLOSURE_DIR)/6_3_eco_1.spef $(OPENROAD) flow/extract.tcl,6_3_extract_2)
 	$(call run,env FLOW_OUT=$(CLOSURE_DIR) ECO_ROUND=2 $(OPENROAD) flow/eco.tcl,6_3_eco_3)
+	$(call eco_route,2,3,FLOW_OUT=$(CLOSURE_DIR))
 	$(call run,$(OPENROAD_PYTHON) flow/pin_tab_wires.py $(CLOSURE_DIR)/6_3_eco.odb $(CLOSURE_DIR)/pin_tab_nets.txt,6_3_pin_tabs)
 	$(call run,env REROUTE_INPUT=$(CLOSURE_DIR)/6_3_eco.odb REROUTE_NETS=$(CLOSURE_DIR)/pin_tab_nets.txt \
 	  REROUTE_OUTPUT=$(CLOSURE_DIR)/6_3_reroute.odb REROUTE_TAG=6_3_reroute $(OPENROAD) flow/reroute.tcl,6_3_reroute)

@@ -237,3 +237,8 @@ derivative's first placement, and DR-31 to DR-33 from its release run.
      - Minor
      - Synthesis runs under ``setarch -R``; six runs so made repeated.
      - Run release-20.
+   * - DR-34
+     - An ECO round retried its detailed route in the same session after the router stopped on a pin without access point. The router kept the stopped call's markers, and every later call in the session reported the same 698, even after every signal net was routed again, so the derivative's first round failed and ``make release`` stopped.
+     - Serious
+     - Each routing try of an ECO round runs in a process of its own (``flow/eco_route.tcl``); a stopped try clears the next halo's nets and hands the database to the next try. Release 1.2's spare ECO keeps its in-session retry, which its runs never needed.
+     - Run release-21.

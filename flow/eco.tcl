@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/eco_common.tcl
 set out_dir $::env(FLOW_OUT)
 set reports $out_dir/reports
 set_thread_count $route_threads
@@ -17,6 +18,12 @@ set round $::env(ECO_ROUND)
 set eco_input  [dict get {1 6_2_route 2 6_3_eco_1} $round]
 set eco_output [dict get {1 6_3_eco_1 2 6_3_eco} $round]
 set tag 6_3_$round
+
+# Outputs of an earlier run of the round go first, since the route
+# tries take a routed round's database as the sign that it is done.
+foreach suffix {"" _groute _retry} {
+    file delete $out_dir/$eco_output$suffix.odb
+}
 
 read_db $out_dir/$eco_input.odb
 read_corners $eco_corners
@@ -306,19 +313,6 @@ proc nets_near {rows} {
     return [dict keys $nets]
 }
 
-proc clear_wires {names} {
-    global block
-    set cleared 0
-    foreach name $names {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    return $cleared
-}
-
 set changed {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -358,79 +352,20 @@ if {![llength $changed]} {
 }
 
 # ----------------------------------------------------------------------
-# Detailed route
+# Hand-over to the detailed route
 # ----------------------------------------------------------------------
 
-# A pin left without access point stops the router before it changes
-# the database, so each retry clears the wires of a wider neighbourhood.
-set drc_report $reports/${tag}_eco_drc.rpt
-foreach halo {16 64 256} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} error]} break
-    if {$halo == 256 || ![string match "*DRT-1231*" $error]} {
-        error $error
-    }
-    set cleared [clear_wires [nets_near [touched_rows [expr {$halo * $site_width}]]]]
-    puts "eco.tcl: $cleared more wires cleared within $halo sites"
-    incr rerouted $cleared
-}
-
-# The router stops at its iteration limit with markers left, which a
-# later call clears from the routed state. In route-04 the ECO rerouted
-# 3,900 nets and left 98 markers, and one more call left none (334 s).
-# Markers that a call leaves unchanged are not worked on again: at four
-# lanes 142 stayed through 26 iterations (run four-route-01). A product
-# that sets eco_clear_markers therefore clears, in the second pass, the
-# wires of the nets that the markers name, and in a third every signal
-# wire, and routes the block on its guides. The stage fails on any
-# marker that remains.
-proc marker_nets {report} {
-    global block
-    set names {}
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-        foreach source $sources {
-            if {![regexp {^net:(.*)$} $source -> name]} continue
-            set net [$block findNet $name]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend names $name
-            }
-        }
-    }
+# The round is routed by flow/eco_route.tcl, in a process of its own for
+# each try, since a router call stopped by a pin without access point
+# leaves its markers in the session. It gets the database after global
+# routing, the count of nets routed again so far, and the nets beside
+# the new, resized or moved cells at each retry's halo.
+foreach halo $eco_retry_halos {
+    set file [open $out_dir/${eco_output}_near_$halo.txt w]
+    puts $file [join [lsort [nets_near [touched_rows [expr {$halo * $site_width}]]]] "\n"]
     close $file
-    return [lsort -unique $names]
 }
-
-set clear_markers [expr {[info exists eco_clear_markers] && $eco_clear_markers}]
-set markers [drc_markers $drc_report]
-for {set pass 1} {$markers > 0 && $pass <= ($clear_markers ? 3 : 2)} {incr pass} {
-    if {$pass == 1 || !$clear_markers} {
-        puts "eco.tcl: $markers DRC markers, routing again"
-    } else {
-        if {$pass == 2} {
-            set names [marker_nets $drc_report]
-        } else {
-            set names {}
-            foreach net [$block getNets] {
-                if {![$net isSpecial]} {
-                    lappend names [$net getName]
-                }
-            }
-        }
-        set cleared [clear_wires $names]
-        incr rerouted $cleared
-        puts "eco.tcl: $markers DRC markers, $cleared nets cleared and routed again"
-    }
-    detailed_route -output_drc $drc_report -droute_end_iter [expr {$pass == 3 ? 64 : 20}] -verbose 1
-    set markers [drc_markers $drc_report]
-}
-if {$markers > 0} {
-    error "eco.tcl: $markers DRC markers remain after routing"
-}
-set summary [open $reports/${tag}_eco_drc_count.txt w]
-puts $summary "ECO nets routed again: $rerouted"
-puts $summary "Detailed route DRC markers: $markers"
-close $summary
-puts "eco.tcl: $markers DRC markers"
-
-write_db $out_dir/$eco_output.odb
+set file [open $out_dir/${eco_output}_rerouted.txt w]
+puts $file $rerouted
+close $file
+write_db $out_dir/${eco_output}_groute.odb

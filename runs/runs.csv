@@ -81,3 +81,11 @@ signoff-21,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,1364,release-20.rst
 four-route-05,4,closure,10.3,0.0,15.0,0,0,13290,83383,,1868,release-20.rst
 signoff-22,4,signoff,10.3,0.0,15.0,0,0,13290,83383,,821,release-20.rst
 signoff-23,4,signoff,10.3,0.0,15.0,0,0,13290,83383,,933,release-20.rst
+route-10,2,route,10.4,0.0,8.5,0,0,7605,47122,,3290,release-21.rst
+signoff-24,2,signoff,10.4,0.0,8.5,0,0,7605,47122,,820,release-21.rst
+signoff-25,2,signoff,10.4,0.0,8.5,0,0,7605,47122,,778,release-21.rst
+spare-04,2,eco,12.3,0.0,8.9,0,0,7605,47116,,558,release-21.rst
+signoff-26,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,991,release-21.rst
+signoff-27,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,983,release-21.rst
+four-route-06,4,eco,,,,0,698,,,,11929,release-21.rst
+repeat-03,2,place,,,,,,,47213,,848,repeat-03.rst

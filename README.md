@@ -35,8 +35,10 @@ the block's or release 1.2's stages, and the rest of the release
 recipe ran there command by command: the derivative's closure, GDS and
 SPEF (`make four-gds four-spef`), its recorded sign-off (signoff-22),
 views, own checks and views checks, and the release runs of the three
-configurations with the own faults. `make release` has not yet run end
-to end on a commit with the closure stage. The derivative's RTL is
+configurations with the own faults. Run release-21 then ran `make
+release` end to end in a fresh clone at commit fa6a046: the block's
+chain passed again, and the derivative's stopped in its first ECO
+round (see "Open items and weaknesses"). The derivative's RTL is
 frozen at commit d5c3563 (its specification, section 17.9).
 
 ### What `make signoff` builds and signs off
@@ -74,7 +76,9 @@ that record, then the own faults of the derivative and of release 1.2.
 ### Open
 
 See "Open items and weaknesses" below. In short: `make release` has
-not run end to end on a commit with the closure stage; the derivative's
+not passed end to end on one commit (run release-21 stopped in the
+derivative's first ECO round, whose routing now runs a process per
+try, not yet rerun); the derivative's
 configuration registers settle in the middle band rather than the west
 strip; its ECO needs a third round and a pin-tab route to close, and
 its 15 ps hold margin doubles the hold buffers; the completed-record
@@ -283,12 +287,18 @@ the same build, so this does not affect it.
 Nothing is open in `signoff/pending` for either product. These stand
 beside the derivative's sign-off:
 
-- Release 2.0's run is split: `make release` ran at commit 8839d98 up
-  to the derivative's failing recorded sign-off, and the rest of its
-  recipe ran by hand in the same clone at commit 90f0f41 (run
-  release-20). A fresh clone of the current commit has not been taken
-  through `make release` in one run; at 8 threads that takes about
-  five hours, the derivative's flow alone about 2.8.
+- `make release` has not yet passed end to end on one commit. Release
+  2.0's figures come from a split run (release-20: `make release` at
+  commit 8839d98 up to the derivative's failing recorded sign-off, the
+  rest by hand at 90f0f41). Run release-21 ran `make release` end to
+  end in a fresh clone at commit fa6a046: the block's chain passed
+  (signoff-24 to -27, and release 1.2's own faults), and the
+  derivative's chain failed in its first ECO round, whose retry after
+  a pin without access point kept the stopped router call's 698
+  markers (DR-34). The ECO now routes each try in a process of its
+  own; this has not yet run through `make release`. At 8 threads the
+  whole release takes about five hours, the derivative's flow alone
+  about 2.8.
 
 - Its ECO closes only with the closure stage: the second round's hold
   buffers cost a lane 2 path 17.6 ps in routing (signoff-19, -11.2 ps),
@@ -366,8 +376,9 @@ The following stand beside the block's sign-off:
   it now runs under `setarch -R`, and six runs so made repeated. The
   16 lines of route-08's synthesis are most likely that variation, not
   the checkout; route-08's netlist was not kept, so this was not
-  compared. Whether `setarch -R` also fixes the placer's mirroring ties
-  was not tried.
+  compared. `setarch -R` does not fix the placer's mirroring ties: two
+  placements of one netlist under it differed in the orientation of two
+  cells, and more after the tree and repair (run repeat-03).
 - The macros are clocked after the register mean at SS and the clock
   gates ahead of it (section 4 of the integration notes).
 - The detailed route stage reports its router markers without failing
