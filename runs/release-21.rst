@@ -26,6 +26,12 @@ signoff-26   release 1.2's ECO, ``--record``       SIGNOFF PASS, 30  setup +12.3
 signoff-27   release 1.2's ECO, ``--release``      SIGNOFF PASS, 31  record 18 of 18
 ===========  ====================================  ================  =====================================
 
+Signoff-24 rewrote the block's rows of ``runs/signoff.csv`` in that
+clone. The committed record keeps release-20's rows (signoff-17, -18
+and -22), which the README's figures come from, since the derivative
+has no newer recorded run; the next release run records all three
+again before its release runs.
+
 The ECO's recorded run compared the lock this time (30 checks, against
 29 in release-20's signoff-18, which had no lock folder beside it).
 Both syntheses equal release-20's byte for byte (block ``c9dd3b13``,
@@ -113,7 +119,35 @@ longer than alone):
   against 707 s for the round in one session in release-21; round 2:
   118 s and 575 s against 652 s). The repair read the same slacks as in
   release-21 after the second round (+10.4, +139.5, +183.6 ps of setup
-  and +25.2, +14.1, +9.0 ps of hold at SS, TT and FF).
+  and +25.2, +14.1, +9.0 ps of hold at SS, TT and FF). Its sign-off
+  (signoff-28, without ``--record``, no lock folder beside that clone)
+  passed every check but drc and lvs, with slacks, clock, IR drop and
+  power equal to signoff-24's to the last digit. Drc and lvs failed
+  on the GDS: 1,037,162 wires and vias and 282,438 cells missing or
+  misplaced, since the clone's ``klayout.lyt`` had been copied from
+  release-21's build folder, which lies two levels higher, and its LEF
+  paths count from the DEF's folder. With the file made again by the
+  flow and the GDS streamed again, ``signoff run --only lvs,drc``
+  (signoff-29) passed both (0 deck markers in the judged rules, 42 of
+  208 windows). A build folder made by the flow writes its own file,
+  so release and CI builds are not exposed to this.
+- Derivative, second round: repair to +8.1 ps of setup at SS and
+  +15.0 ps of hold at FF, 1,797 nets, routed clean in its first try
+  (235 s and 914 s). The closure's third round repaired to +8.7 ps of
+  setup at SS and +15.0 ps of hold at FF (204 s) and routed its 190
+  nets clean in its first try; 5 nets crossed their own pin tabs and
+  were routed again above M1 (716 s), none after. Finish, GDS and SPEF
+  followed (about 50 s). Its sign-off (signoff-30, ``-j 14``, without
+  ``--record``, no lock folder beside that clone, 700 s): SIGNOFF
+  PASS, 29 checks. Setup +13.0/+121.4/+167.7 ps SS/TT/FF, hold
+  +30.3/+19.6/+15.0 ps, shift setup +6.74 ns; port registers 34.6 ps
+  from the mean 314.5 ps at SS (limit 44.4), clock slew 53.2 ps; 0
+  router and 0 deck markers, LVS clean; IR 1.12% VDD, 0.84% VSS;
+  89.90 mW; 83,364 cells placed, 449.9 mm of wire.
+
+This shows the derivative's ECO and closure passing on one layout with
+the fix, from release-21's detailed route; it is not ``make release``
+end to end, which stays to be run on the commit with the fix.
 
 A try in a process of its own spends about 2.5 minutes more than a
 call in the round's session, on reading the database and pin access.

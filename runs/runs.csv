@@ -89,3 +89,8 @@ signoff-26,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,991,release-21.rst
 signoff-27,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,983,release-21.rst
 four-route-06,4,eco,,,,0,698,,,,11929,release-21.rst
 repeat-03,2,place,,,,,,,47213,,848,repeat-03.rst
+route-11,2,eco,10.4,0.0,8.5,0,0,7605,47122,,1614,release-21.rst
+signoff-28,2,signoff,10.4,0.0,8.5,0,,7605,47122,,1300,release-21.rst
+signoff-29,2,signoff,,,,,0,,,,990,release-21.rst
+four-route-07,4,closure,13.0,0.0,15.0,0,0,13288,83364,,7350,release-21.rst
+signoff-30,4,signoff,13.0,0.0,15.0,0,0,13288,83364,,700,release-21.rst

@@ -296,7 +296,9 @@ beside the derivative's sign-off:
   derivative's chain failed in its first ECO round, whose retry after
   a pin without access point kept the stopped router call's 698
   markers (DR-34). The ECO now routes each try in a process of its
-  own; this has not yet run through `make release`. At 8 threads the
+  own; from release-21's detailed route it closed the derivative
+  (signoff-30, SIGNOFF PASS, setup +13.0 ps at SS, hold +15.0 ps at
+  FF), but it has not yet run through `make release`. At 8 threads the
   whole release takes about five hours, the derivative's flow alone
   about 2.8.
 
