@@ -348,6 +348,10 @@ signoff-early: $(FLOW_OUT)/4_place.odb
 .PHONY: frozen-signoff frozen-handoff
 signoff: four-signoff frozen-signoff eco-signoff
 
+# Targets whose prerequisites share a build folder or a stamp run them
+# one after another, also under make -j.
+.NOTPARALLEL: four-views own-faults check-views-fault check-views-physical-fault
+
 frozen-signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
@@ -363,21 +367,27 @@ frozen-handoff:
 # (release-20 ran the three release runs one after another at the end).
 # The chains run side by side at their pinned thread counts. The
 # block's own checks' faults run on the ECO's layout.
+#
+# Within a chain every step runs after the one before it (-j1): the
+# steps' own makes share stamps and fault folders, and under the two
+# chains' job slots the derivative's GDS and SPEF makes ran together once
+# the block's chain had ended, and one lost the synthesis stamp to the
+# other (run release-22).
 .PHONY: release release-four release-block
 release:
 	$(MAKE) -j2 release-four release-block
 
 release-four:
-	$(MAKE) four-signoff SIGNOFF_ARGS=--record
+	$(MAKE) -j1 four-signoff SIGNOFF_ARGS=--record
 	signoff run $(FOUR_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/four_release
-	$(MAKE) four-own-faults
+	$(MAKE) -j1 four-own-faults
 
 release-block:
-	$(MAKE) frozen-signoff SIGNOFF_ARGS=--record
+	$(MAKE) -j1 frozen-signoff SIGNOFF_ARGS=--record
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
-	$(MAKE) eco-signoff SIGNOFF_ARGS=--record
+	$(MAKE) -j1 eco-signoff SIGNOFF_ARGS=--record
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/eco_release
-	$(MAKE) eco-own-faults
+	$(MAKE) -j1 eco-own-faults
 
 .PHONY: own-checks own-faults handoff
 

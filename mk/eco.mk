@@ -160,8 +160,8 @@ ECO_CHECK_VARS := REPORTS=$(ECO_FLOW)/reports LOGS=$(ECO_FLOW)/logs DESIGN=$(ECO
 .PHONY: eco-signoff eco-views eco-own-checks eco-handoff eco-own-faults eco-ci
 eco-signoff: eco-synth eco-layout
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-	$(MAKE) eco-views
-	$(MAKE) eco-own-checks eco-handoff
+	$(MAKE) -j1 eco-views
+	$(MAKE) -j1 eco-own-checks eco-handoff
 
 eco-views: eco-layout
 	$(MAKE) --no-print-directory views $(ECO_CHECK_VARS)

@@ -75,8 +75,8 @@ four-ci: four-synth
 # before it, also under make -j.
 .PHONY: four-signoff
 four-signoff:
-	$(MAKE) --no-print-directory four-gds
-	$(MAKE) --no-print-directory four-spef
+	$(MAKE) -j1 --no-print-directory four-gds
+	$(MAKE) -j1 --no-print-directory four-spef
 	signoff run $(FOUR_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory four-views
-	$(MAKE) --no-print-directory four-own-checks four-handoff
+	$(MAKE) -j1 --no-print-directory four-views
+	$(MAKE) -j1 --no-print-directory four-own-checks four-handoff
