@@ -242,3 +242,8 @@ derivative's first placement, and DR-31 to DR-33 from its release run.
      - Serious
      - Each routing try of an ECO round runs in a process of its own (``flow/eco_route.tcl``); a stopped try clears the next halo's nets and hands the database to the next try. Release 1.2's spare ECO keeps its in-session retry, which its runs never needed.
      - Run release-21.
+   * - DR-35
+     - ``make release`` gives its two chains two job slots. Once the block's chain had ended, the derivative's chain took the free slot, and the GDS and SPEF makes of its views step ran together; both refresh the stamps of the stages before them through a temporary file of the same name, one lost it to the other, and the release stopped after the derivative's recorded sign-off had passed.
+     - Serious
+     - Each chain's makes run with ``-j1``; ``four-views``, ``own-faults`` and the views fault targets, whose prerequisites share a stamp or the fault folder, are ``.NOTPARALLEL`` under any ``make -j``.
+     - Run release-22.

@@ -94,3 +94,12 @@ signoff-28,2,signoff,10.4,0.0,8.5,0,,7605,47122,,1300,release-21.rst
 signoff-29,2,signoff,,,,,0,,,,990,release-21.rst
 four-route-07,4,closure,13.0,0.0,15.0,0,0,13288,83364,,7350,release-21.rst
 signoff-30,4,signoff,13.0,0.0,15.0,0,0,13288,83364,,700,release-21.rst
+route-12,2,route,13.4,0.0,9.0,0,0,7605,47119,,3001,release-22.rst
+signoff-31,2,signoff,13.4,0.0,9.0,0,0,7605,47119,,771,release-22.rst
+signoff-32,2,signoff,13.4,0.0,9.0,0,0,7605,47119,,721,release-22.rst
+spare-05,2,eco,12.3,0.0,8.9,0,0,7605,47116,,561,release-22.rst
+signoff-33,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,848,release-22.rst
+signoff-34,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,912,release-22.rst
+four-route-08,4,closure,15.6,0.0,15.0,0,0,13287,83353,,13748,release-22.rst
+signoff-35,4,signoff,15.6,0.0,15.0,0,0,13287,83353,,1207,release-22.rst
+signoff-36,4,signoff,15.6,0.0,15.0,0,0,13287,83353,,1153,release-22.rst

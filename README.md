@@ -38,7 +38,10 @@ views, own checks and views checks, and the release runs of the three
 configurations with the own faults. Run release-21 then ran `make
 release` end to end in a fresh clone at commit fa6a046: the block's
 chain passed again, and the derivative's stopped in its first ECO
-round (see "Open items and weaknesses"). The derivative's RTL is
+round. Run release-22 at commit 3869d01 passed every sign-off that it
+reached, the derivative's recorded one included (signoff-35), and
+stopped in the derivative's views step (see "Open items and
+weaknesses"). The derivative's RTL is
 frozen at commit d5c3563 (its specification, section 17.9).
 
 ### What `make signoff` builds and signs off
@@ -76,9 +79,11 @@ that record, then the own faults of the derivative and of release 1.2.
 ### Open
 
 See "Open items and weaknesses" below. In short: `make release` has
-not passed end to end on one commit (run release-21 stopped in the
-derivative's first ECO round, whose routing now runs a process per
-try, not yet rerun); the derivative's
+not passed end to end on one commit (run release-22 passed every
+sign-off that it reached, the derivative's recorded one included, and
+stopped on a make race in the derivative's views step, since fixed;
+not yet rerun); its first ECO round stops on one pin without access
+point until a later try; the derivative's
 configuration registers settle in the middle band rather than the west
 strip; its ECO needs a third round and a pin-tab route to close, and
 its 15 ps hold margin doubles the hold buffers; the completed-record
@@ -290,17 +295,28 @@ beside the derivative's sign-off:
 - `make release` has not yet passed end to end on one commit. Release
   2.0's figures come from a split run (release-20: `make release` at
   commit 8839d98 up to the derivative's failing recorded sign-off, the
-  rest by hand at 90f0f41). Run release-21 ran `make release` end to
-  end in a fresh clone at commit fa6a046: the block's chain passed
-  (signoff-24 to -27, and release 1.2's own faults), and the
-  derivative's chain failed in its first ECO round, whose retry after
-  a pin without access point kept the stopped router call's 698
-  markers (DR-34). The ECO now routes each try in a process of its
-  own; from release-21's detailed route it closed the derivative
-  (signoff-30, SIGNOFF PASS, setup +13.0 ps at SS, hold +15.0 ps at
-  FF), but it has not yet run through `make release`. At 8 threads the
-  whole release takes about five hours, the derivative's flow alone
-  about 2.8.
+  rest by hand at 90f0f41). Run release-21 (commit fa6a046) failed in
+  the derivative's first ECO round, whose retry kept the stopped router
+  call's 698 markers (DR-34); the ECO now routes each try in a process
+  of its own. Run release-22 (commit 3869d01, 14,975 s) passed all five
+  sign-offs that it reached: the frozen block and release 1.2 recorded
+  and released (signoff-31 to -34, release 1.2's figures to the last
+  digit), and the derivative recorded from an empty build folder
+  (signoff-35, SIGNOFF PASS: setup +15.6 ps at SS, hold +15.0 ps at
+  FF). It then stopped in the derivative's views step, where two makes
+  ran together under the chains' job slots and one lost the synthesis
+  stamp; each chain's makes now run one after another (commit 3780fc2).
+  On release-22's build folder, with that fix, the derivative's views,
+  own checks, views checks and release run (signoff-36, SIGNOFF PASS,
+  record 18 of 18) passed. `make release` on commit 3780fc2 or later
+  stays to be run; at 8 threads it takes about five hours.
+
+- The derivative's first ECO round stopped three times in a row on the
+  same pin without access point (`g_lane[0].u_lane.lane_fold_energy[42]_reg/SI`,
+  DRT-1231) in run release-22, and the fourth try routed clean; the
+  same pin stopped runs four-route-07 and release-21. The flop is not
+  moved, resized or turned by the repair. The cause is not found, and
+  the tries cost about 70 minutes of the release run.
 
 - Its ECO closes only with the closure stage: the second round's hold
   buffers cost a lane 2 path 17.6 ps in routing (signoff-19, -11.2 ps),
