@@ -140,3 +140,7 @@ signoff-36.
 
 The derivative's release run, signoff-36 (``--release``, 1,153 s):
 SIGNOFF PASS, 30 checks, record 18 of 18, figures as signoff-35's.
+
+``make -j1 four-own-faults`` (1,915 s) then ended with status 0: every
+planted floorplan, gate, reset, scan, spares, clocks and views fault of
+the derivative was caught.
