@@ -14,7 +14,7 @@ FOUR_CONFIG   := signoff/cumbia_pre_4lane.toml
 
 # Release 1.2's patches first, then the derivative's own series in the
 # order of their numbers
-FOUR_PATCHES = $(ECO_PATCHES) $(sort $(wildcard $(FOUR_DIR)/patches/*.patch))
+FOUR_PATCHES = $(BLOCK_PATCHES) $(sort $(wildcard $(FOUR_DIR)/patches/*.patch))
 
 # The copy lies inside the checkout and not under the build folder, so
 # that every path that synthesis reads is the same in every checkout.

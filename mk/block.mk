@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------
+# block.mk
+# The block cumbia_pre, release 1.3: patched source and flow
+# ----------------------------------------------------------------------
+
+BLOCK_DIR     := block
+BLOCK_SOURCE  := $(BLOCK_DIR)/source
+BLOCK_OUT     := build/block
+BLOCK_FLOW    := $(BLOCK_OUT)/flow
+BLOCK_STAMPS  := $(BLOCK_OUT)/stamps
+BLOCK_DESIGN  := $(BLOCK_DIR)/design.json
+BLOCK_CONFIG  := signoff/cumbia_pre_block.toml
+
+# Release 1.2's patches first, then release 1.3's series in the order of
+# their numbers. The derivative applies its own series after these.
+BLOCK_PATCHES = $(ECO_PATCHES) $(sort $(wildcard $(BLOCK_DIR)/patches/*.patch))
+
+.PHONY: block-source block-model-test
+
+$(BLOCK_STAMPS)/source.hash: FORCE
+	$(call source_hash,$(BLOCK_PATCHES))
+
+$(BLOCK_SOURCE)/applied: $(BLOCK_STAMPS)/source.hash
+	$(call patched_copy,$(BLOCK_SOURCE),$(BLOCK_PATCHES),block)
+
+block-source: $(BLOCK_SOURCE)/applied
+
+block-model-test: $(BLOCK_SOURCE)/applied
+	python3 -m unittest discover -s $(BLOCK_SOURCE)/model -p 'test_*.py'
+
+# ----------------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------------
+
+# Every flow stage of the frozen design, run on release 1.3's netlist in
+# a build folder of its own: make block-place, block-route, ...
+BLOCK_VARS := DESIGN=$(BLOCK_DESIGN) FLOW_OUT=$(BLOCK_FLOW)
+
+BLOCK_STAGES := synth floorplan pdn place gates spares tree scan cts global-route route eco closure finish gds spef
+
+.PHONY: $(addprefix block-,$(BLOCK_STAGES))
+$(addprefix block-,$(BLOCK_STAGES)): block-%: $(BLOCK_SOURCE)/applied
+	$(MAKE) --no-print-directory $* $(BLOCK_VARS)
