@@ -28,6 +28,21 @@ block-source: $(BLOCK_SOURCE)/applied
 block-model-test: $(BLOCK_SOURCE)/applied
 	python3 -m unittest discover -s $(BLOCK_SOURCE)/model -p 'test_*.py'
 
+# Local bench on the patched RTL, as the bench target builds it
+BLOCK_BENCH_OUT := $(BLOCK_OUT)/bench
+BLOCK_RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BLOCK_DESIGN)"))["files"]))')
+
+.PHONY: block-bench
+$(BLOCK_BENCH_OUT)/obj/sim: $(BLOCK_SOURCE)/applied $(BENCH_OUT)/fakeram_256x64.v
+	@mkdir -p $(@D)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module cumbia_pre_tb \
+	  -Mdir $(BLOCK_BENCH_OUT)/obj -o sim $(BLOCK_RTL_FILES) $(BLOCK_SOURCE)/tb/models/icg_cell_model.v \
+	  $(BENCH_OUT)/fakeram_256x64.v $(BLOCK_SOURCE)/tb/cumbia_pre_tb.sv \
+	  > $(BLOCK_BENCH_OUT)/build.log 2>&1 || { tail -n 40 $(BLOCK_BENCH_OUT)/build.log; exit 1; }
+
+block-bench: $(BLOCK_BENCH_OUT)/obj/sim
+	python3 $(BLOCK_SOURCE)/tb/run_local.py $(BLOCK_BENCH_OUT)/obj/sim $(BLOCK_DESIGN)
+
 # ----------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------
