@@ -56,3 +56,13 @@ BLOCK_STAGES := synth floorplan pdn place gates spares tree scan cts global-rout
 .PHONY: $(addprefix block-,$(BLOCK_STAGES))
 $(addprefix block-,$(BLOCK_STAGES)): block-%: $(BLOCK_SOURCE)/applied
 	$(MAKE) --no-print-directory $* $(BLOCK_VARS)
+
+# A planted fault is one more patch on the patched copy. The marker goes,
+# so that the next make of the copy starts clean.
+BLOCK_FAULT ?=
+
+.PHONY: block-fault
+block-fault: $(BLOCK_SOURCE)/applied
+	@test -f "$(BLOCK_FAULT)" || { echo "block-fault: no fault patch '$(BLOCK_FAULT)'"; exit 1; }
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(BLOCK_SOURCE) < $(BLOCK_FAULT)
+	rm -f $(BLOCK_SOURCE)/applied
