@@ -340,17 +340,17 @@ signoff-bench:
 signoff-early: $(FLOW_OUT)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_place.odb
 
-# Every product: the frozen design from RTL to GDS with every check of
-# its sign-off, the release 1.2 ECO on route-07's database with its own
-# sign-off, views, own checks and views checks (mk/eco.mk), and the
-# four-lane derivative (mk/four_lane.mk). Under make -j2 the derivative,
-# the longest chain, starts first beside the frozen design.
+# Every product from RTL to GDS with every check of its sign-off, its
+# views, own checks and views checks: the block, release 1.3
+# (mk/block.mk), and the four-lane derivative (mk/four_lane.mk). The
+# frozen design (release 1.1) and release 1.2's ECO keep their targets
+# below and in mk/eco.mk, outside make signoff, make release and CI.
 .PHONY: frozen-signoff frozen-handoff
-signoff: four-signoff frozen-signoff eco-signoff
+signoff: four-signoff block-signoff
 
 # Targets whose prerequisites share a build folder or a stamp run them
 # one after another, also under make -j.
-.NOTPARALLEL: four-views own-faults check-views-fault check-views-physical-fault
+.NOTPARALLEL: four-views block-views own-faults check-views-fault check-views-physical-fault
 
 frozen-signoff: $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -362,11 +362,9 @@ frozen-handoff:
 
 # The release compares its figures with the record, so it follows a
 # recorded sign-off run of the same build. Each product's chain records
-# its sign-off and then runs its release run and its own checks' faults,
-# so that the block's chain ends while the derivative's flow still runs
-# (release-20 ran the three release runs one after another at the end).
-# The chains run side by side at their pinned thread counts. The
-# block's own checks' faults run on the ECO's layout.
+# its sign-off and then runs its release run and its own checks' faults.
+# The chains run side by side, the derivative's flow at 8 threads and
+# the block's at 4, so that the two fit the machine's 15 cores.
 #
 # Within a chain every step runs after the one before it (-j1): the
 # steps' own makes share stamps and fault folders, and under the two
@@ -378,16 +376,14 @@ release:
 	$(MAKE) -j2 release-four release-block
 
 release-four:
-	$(MAKE) -j1 four-signoff SIGNOFF_ARGS=--record
+	$(MAKE) -j1 four-signoff SIGNOFF_ARGS=--record THREADS=8
 	signoff run $(FOUR_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/four_release
 	$(MAKE) -j1 four-own-faults
 
 release-block:
-	$(MAKE) -j1 frozen-signoff SIGNOFF_ARGS=--record
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/release
-	$(MAKE) -j1 eco-signoff SIGNOFF_ARGS=--record
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/eco_release
-	$(MAKE) -j1 eco-own-faults
+	$(MAKE) -j1 block-signoff SIGNOFF_ARGS=--record THREADS=4
+	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff/block_release
+	$(MAKE) -j1 block-own-faults
 
 .PHONY: own-checks own-faults handoff
 
@@ -401,7 +397,7 @@ handoff: views
 	$(MAKE) check-views check-views-physical
 
 ci: TIMING_DRIVEN = 0
-ci: model-test check-reset-x signoff-bench ci-flow signoff-early eco-ci four-ci
+ci: block-ci four-model-test four-ci
 
 # ----------------------------------------------------------------------
 # Model, vectors and local bench

@@ -66,3 +66,69 @@ block-fault: $(BLOCK_SOURCE)/applied
 	@test -f "$(BLOCK_FAULT)" || { echo "block-fault: no fault patch '$(BLOCK_FAULT)'"; exit 1; }
 	patch -p1 --batch --forward --no-backup-if-mismatch -d $(BLOCK_SOURCE) < $(BLOCK_FAULT)
 	rm -f $(BLOCK_SOURCE)/applied
+
+# ----------------------------------------------------------------------
+# Views and own checks
+# ----------------------------------------------------------------------
+
+# The own checks and views targets, pointed at release 1.3's layout,
+# source and sign-off run
+BLOCK_CHECK_VARS := DESIGN=$(BLOCK_DESIGN) \
+  REPORTS=$(BLOCK_FLOW)/reports LOGS=$(BLOCK_FLOW)/logs \
+  REPORT_ODB=$(BLOCK_FLOW)/6_final.odb REPORT_SPEF=$(BLOCK_FLOW)/6_final.spef \
+  VIEWS_SOURCE=$(BLOCK_FLOW) VIEWS_OUT=$(BLOCK_FLOW)/views SIGNOFF_TIMING=build/signoff/cumbia_pre_block/timing \
+  SCAN_NETLIST=$(BLOCK_FLOW)/6_final.v SCAN_OUT=$(BLOCK_OUT)/scanflush XCHECK_OUT=$(BLOCK_OUT)/xcheck \
+  SPARES_ODB=$(BLOCK_FLOW)/6_final.odb \
+  FLOORPLAN_CHECK_ODB=$(BLOCK_FLOW)/4_place.odb FLOORPLAN_CHECK_START=$(BLOCK_FLOW)/2_floorplan.odb \
+  FLOORPLAN_CHECK_FLAGS=
+
+.PHONY: block-views block-own-checks block-handoff block-own-faults
+
+block-views: block-gds block-spef
+	$(MAKE) --no-print-directory views $(BLOCK_CHECK_VARS)
+
+block-own-checks: $(BLOCK_SOURCE)/applied
+	$(MAKE) --no-print-directory own-checks $(BLOCK_CHECK_VARS)
+
+block-handoff:
+	$(MAKE) --no-print-directory check-views check-views-physical $(BLOCK_CHECK_VARS)
+
+# The floorplan and gate faults damage copies of the block's own
+# placement, without make's rule for the placed database, so that a
+# fault run never starts the flow.
+block-own-faults: $(BLOCK_SOURCE)/applied
+	env FLOW_OUT=$(BLOCK_FLOW) python3 checks/faults.py $(BLOCK_FLOW)/4_place.odb
+	$(MAKE) --no-print-directory check-reset-x-fault check-scan-fault check-spares-fault check-clocks-fault \
+	  check-views-fault check-views-physical-fault $(BLOCK_CHECK_VARS)
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# Release 1.3 from RTL to GDS with every check of its sign-off, then its
+# views, own checks and views checks. Each step waits for the one before
+# it, also under make -j.
+.PHONY: block-signoff
+block-signoff:
+	$(MAKE) -j1 --no-print-directory block-gds
+	$(MAKE) -j1 --no-print-directory block-spef
+	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) -j1 --no-print-directory block-views
+	$(MAKE) -j1 --no-print-directory block-own-checks block-handoff
+
+# ----------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------
+
+# The model, the four-state reset check, the bench with coverage and
+# mutants, and the flow through global placement with its gates and the
+# early sign-off, in a build folder of CI's own
+BLOCK_CI_FLOW := $(BLOCK_OUT)/ci
+
+.PHONY: block-ci
+block-ci: $(BLOCK_SOURCE)/applied
+	python3 -m unittest discover -s $(BLOCK_SOURCE)/model -p 'test_*.py'
+	$(MAKE) --no-print-directory check-reset-x DESIGN=$(BLOCK_DESIGN) XCHECK_OUT=$(BLOCK_OUT)/xcheck
+	signoff run $(BLOCK_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/block_ci
+	$(MAKE) --no-print-directory check-flow check-floorplan DESIGN=$(BLOCK_DESIGN) FLOW_OUT=$(BLOCK_CI_FLOW) TIMING_DRIVEN=0
+	signoff run $(BLOCK_CONFIG) --early $(BLOCK_CI_FLOW)/4_place.odb
