@@ -247,3 +247,25 @@ derivative's first placement, and DR-31 to DR-33 from its release run.
      - Serious
      - Each chain's makes run with ``-j1``; ``four-views``, ``own-faults`` and the views fault targets, whose prerequisites share a stamp or the fault folder, are ``.NOTPARALLEL`` under any ``make -j``.
      - Run release-22.
+
+5 Release 1.3
+=============
+
+Release 1.3 changes the RTL of the block and of the derivative for the
+fault below (specification, section 16). The fix is release 1.3's RTL
+patch, which the derivative applies before its own series.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-36
+     - After lock, a record of N = 1 is started, and a ``LOCK_POLY`` write follows 20 UIs after the start UI, long before the record's last UI. The sequencer abandoned the record on the pattern lock's registered restart, a cycle after the write was decoded, and the abandon count took one more register. A read of ``EVENTS`` in the next word returned 0x00000000 instead of 0x00010000, a read of ``STATUS`` there still showed the record busy and folding, and a clear of ``EVENTS`` in the next word left the count at 1.
+     - Serious
+     - The sequencer takes the decoded write and abandons, in that cycle, the record that still folds after the stage-2 UI. The abandon count, ``STATUS`` [3:2] and the record state change at the end of the decode cycle, so the next packet sees them. A write after the last UI still leaves the record to finish.
+     - Bench run 13 (``abandon`` case) of the block and of the derivative, with the read of ``EVENTS``, the read of ``STATUS`` and the clear of ``EVENTS`` each in the word right after the write. Planted fault ``abandon_late`` of the block's sign-off.
