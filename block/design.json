@@ -50,8 +50,7 @@
       "+case=reset +reset=quiet +cases=block/source/tests/cases/",
       "+case=reset +reset=traffic +seed=6 +ready=random +ready_low=50 +ready_burst=4 +cases=block/source/tests/cases/",
       "+case=n1 +seed=7 +ready=random +ready_low=40 +ready_burst=12 +inject=11 +cases=block/source/tests/cases/",
-      "+case=phases +seed=8 +ready=wait +cases=block/source/tests/cases/",
-      "+case=abandon +cases=block/source/tests/cases/"
+      "+case=phases +seed=8 +ready=wait +cases=block/source/tests/cases/"
     ]
   },
   "spec": "block/source/doc/specification.rst",

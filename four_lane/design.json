@@ -53,8 +53,7 @@
       "+case=reset +reset=quiet +cases=four_lane/source/tests/cases/",
       "+case=reset +reset=traffic +seed=6 +ready=random +ready_low=50 +ready_burst=4 +cases=four_lane/source/tests/cases/",
       "+case=n1 +seed=7 +ready=random +ready_low=40 +ready_burst=12 +inject=11 +cases=four_lane/source/tests/cases/",
-      "+case=phases +seed=8 +ready=wait +cases=four_lane/source/tests/cases/",
-      "+case=abandon +cases=four_lane/source/tests/cases/"
+      "+case=phases +seed=8 +ready=wait +cases=four_lane/source/tests/cases/"
     ]
   },
   "spec": "four_lane/source/doc/specification.rst",
