@@ -268,4 +268,4 @@ patch, which the derivative applies before its own series.
      - After lock, a record of N = 1 is started, and a ``LOCK_POLY`` write follows 20 UIs after the start UI, long before the record's last UI. The sequencer abandoned the record on the pattern lock's registered restart, a cycle after the write was decoded, and the abandon count took one more register. A read of ``EVENTS`` in the next word returned 0x00000000 instead of 0x00010000, a read of ``STATUS`` there still showed the record busy and folding, and a clear of ``EVENTS`` in the next word left the count at 1.
      - Serious
      - The sequencer takes the decoded write and abandons, in that cycle, the record that still folds after the stage-2 UI. The abandon count, ``STATUS`` [3:2] and the record state change at the end of the decode cycle, so the next packet sees them. A write after the last UI still leaves the record to finish.
-     - Bench run 13 (``abandon`` case) of the block and of the derivative, with the read of ``EVENTS``, the read of ``STATUS`` and the clear of ``EVENTS`` each in the word right after the write. Planted fault ``abandon_late`` of the block's sign-off.
+     - Bench run 8 (``reads`` case) of the block and of the derivative, with the read of ``EVENTS``, the read of ``STATUS`` and the clear of ``EVENTS`` each in the word right after the write. Planted fault ``abandon_late`` of the block's sign-off.
