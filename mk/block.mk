@@ -92,6 +92,22 @@ block-own-checks: $(BLOCK_SOURCE)/applied
 
 block-handoff:
 	$(MAKE) --no-print-directory check-views check-views-physical $(BLOCK_CHECK_VARS)
+	$(MAKE) --no-print-directory block-compare
+
+# Release 1.3's abstract against that of route-07's database, which
+# releases 1.1 and 1.2 handed off: outline, pins and supply pins must be
+# equal, so that a top keeps its pin plan. The fault shifts one clk
+# shape and must fail.
+.PHONY: block-compare block-compare-fault
+block-compare: $(ECO_BASE)
+	$(MAKE) --no-print-directory $(ECO_BASE_VIEWS)/cumbia_pre.lef VIEWS_SOURCE=$(ECO_OUT)/base \
+	  VIEWS_OUT=$(ECO_BASE_VIEWS) LOGS=$(BLOCK_FLOW)/logs REPORTS=$(BLOCK_FLOW)/reports
+	python3 checks/abstract_compare.py $(ECO_BASE_VIEWS)/cumbia_pre.lef $(BLOCK_FLOW)/views/cumbia_pre.lef \
+	  | tee $(BLOCK_FLOW)/reports/abstract_compare.txt
+
+block-compare-fault:
+	! python3 checks/abstract_compare.py $(ECO_BASE_VIEWS)/cumbia_pre.lef $(BLOCK_FLOW)/views/cumbia_pre.lef \
+	  --shift-pin clk
 
 # The floorplan and gate faults damage copies of the block's own
 # placement, without make's rule for the placed database, so that a
@@ -100,6 +116,7 @@ block-own-faults: $(BLOCK_SOURCE)/applied
 	env FLOW_OUT=$(BLOCK_FLOW) python3 checks/faults.py $(BLOCK_FLOW)/4_place.odb
 	$(MAKE) --no-print-directory check-reset-x-fault check-scan-fault check-spares-fault check-clocks-fault \
 	  check-views-fault check-views-physical-fault $(BLOCK_CHECK_VARS)
+	$(MAKE) --no-print-directory block-compare-fault
 
 # ----------------------------------------------------------------------
 # Sign-off
