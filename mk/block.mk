@@ -149,3 +149,9 @@ block-ci: $(BLOCK_SOURCE)/applied
 	signoff run $(BLOCK_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/block_ci
 	$(MAKE) --no-print-directory check-flow check-floorplan DESIGN=$(BLOCK_DESIGN) FLOW_OUT=$(BLOCK_CI_FLOW) TIMING_DRIVEN=0
 	signoff run $(BLOCK_CONFIG) --early $(BLOCK_CI_FLOW)/4_place.odb
+
+# Layout picture of release 1.3's final database, by unit
+.PHONY: block-picture
+block-picture: $(BLOCK_SOURCE)/applied
+	$(MAKE) --no-print-directory picture PICTURE_ODB=$(BLOCK_FLOW)/6_final.odb PICTURE_PNG=doc/layout.png \
+	  $(BLOCK_VARS)
