@@ -364,7 +364,8 @@ frozen-handoff:
 # recorded sign-off run of the same build. Each product's chain records
 # its sign-off and then runs its release run and its own checks' faults.
 # The chains run side by side, the derivative's flow at 8 threads and
-# the block's at 4, so that the two fit the machine's 15 cores.
+# the block's at 4, so that the two mostly fit the machine's 15 cores.
+# The routing stages of both keep the 8 threads of the backend settings.
 #
 # Within a chain every step runs after the one before it (-j1): the
 # steps' own makes share stamps and fault folders, and under the two
