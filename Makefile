@@ -58,7 +58,8 @@ INPUTS_groute    := $(FLOW_OUT)/5_cts.odb flow/global_route.tcl $(SETTINGS) flow
 INPUTS_droute    := $(FLOW_OUT)/6_1_route.odb flow/detail_route.tcl $(SETTINGS) flow/backend_settings.tcl
 INPUTS_eco       := $(FLOW_OUT)/6_2_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/port_reference.tcl flow/port_timing.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
 INPUTS_closure   := $(FLOW_OUT)/6_3_eco.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_common.tcl flow/port_reference.tcl flow/port_timing.tcl flow/pin_tab_wires.py flow/reroute.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
-INPUTS_finish    := $(FLOW_OUT)/6_3_closure.odb flow/finish.tcl $(SETTINGS) flow/backend_settings.tcl
+INPUTS_clock     := $(FLOW_OUT)/6_3_closure.odb flow/extract.tcl flow/clock_leaves.tcl $(SETTINGS) flow/backend_settings.tcl $(SDC_FILES)
+INPUTS_finish    := $(FLOW_OUT)/6_3_clock.odb flow/finish.tcl $(SETTINGS) flow/backend_settings.tcl
 INPUTS_extract   := $(FLOW_OUT)/6_final.odb flow/extract.tcl $(SETTINGS)
 
 VARS_synth := top=$(TOP)
@@ -82,7 +83,8 @@ $(STAMPS)/groute.hash:    $(FLOW_OUT)/5_cts.odb
 $(STAMPS)/droute.hash:    $(FLOW_OUT)/6_1_route.odb
 $(STAMPS)/eco.hash:       $(FLOW_OUT)/6_2_route.odb
 $(STAMPS)/closure.hash:   $(FLOW_OUT)/6_3_eco.odb
-$(STAMPS)/finish.hash:    $(FLOW_OUT)/6_3_closure.odb
+$(STAMPS)/clock.hash:     $(FLOW_OUT)/6_3_closure.odb
+$(STAMPS)/finish.hash:    $(FLOW_OUT)/6_3_clock.odb
 $(STAMPS)/extract.hash:   $(FLOW_OUT)/6_final.odb
 
 # Run one tool command with its log, and show the log's end if it fails.
@@ -98,7 +100,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn place gates spares tree scan cts global-route route eco closure finish gds spef FORCE
+.PHONY: synth floorplan pdn place gates spares tree scan cts global-route route eco closure clock-leaves finish gds spef FORCE
 synth:        $(FLOW_OUT)/1_synth.v
 floorplan:    $(FLOW_OUT)/2_floorplan.odb
 pdn:          $(FLOW_OUT)/3_pdn.odb
@@ -112,6 +114,7 @@ global-route: $(FLOW_OUT)/6_1_route.odb
 route:        $(FLOW_OUT)/6_2_route.odb
 eco:          $(FLOW_OUT)/6_3_eco.odb
 closure:      $(FLOW_OUT)/6_3_closure.odb
+clock-leaves: $(FLOW_OUT)/6_3_clock.odb
 finish:       $(FLOW_OUT)/6_final.odb
 gds:          $(FLOW_OUT)/6_final.gds
 spef:         $(FLOW_OUT)/6_final.spef
@@ -210,6 +213,15 @@ else
 $(FLOW_OUT)/6_3_closure.odb: $(STAMPS)/closure.hash
 	cp $(FLOW_OUT)/6_3_eco.odb $@
 endif
+
+# Leaf drivers of clock pins over the stage's slew bar at TT are moved
+# to their registers and their nets routed again (flow/clock_leaves.tcl).
+# On a layout without such a leaf the stage writes the closure database
+# unchanged.
+$(FLOW_OUT)/6_3_clock.odb: $(STAMPS)/clock.hash
+	$(call run,env EXTRACT_ODB=$(FLOW_OUT)/6_3_closure.odb EXTRACT_SPEF=$(FLOW_OUT)/6_3_closure.spef \
+	  $(OPENROAD) flow/extract.tcl,6_3_clock_extract)
+	$(call run,env CLOCK_SPEF=$(FLOW_OUT)/6_3_closure.spef $(OPENROAD) flow/clock_leaves.tcl,6_3_clock)
 
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/finish.hash
 	$(call run,$(OPENROAD) flow/finish.tcl,6_4_finish)

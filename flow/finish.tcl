@@ -9,7 +9,7 @@ set out_dir $::env(FLOW_OUT)
 set reports $out_dir/reports
 set_thread_count $thread_count
 
-read_db $out_dir/6_3_closure.odb
+read_db $out_dir/6_3_clock.odb
 
 # ----------------------------------------------------------------------
 # Fill

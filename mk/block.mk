@@ -51,7 +51,7 @@ block-bench: $(BLOCK_BENCH_OUT)/obj/sim
 # a build folder of its own: make block-place, block-route, ...
 BLOCK_VARS := DESIGN=$(BLOCK_DESIGN) FLOW_OUT=$(BLOCK_FLOW)
 
-BLOCK_STAGES := synth floorplan pdn place gates spares tree scan cts global-route route eco closure finish gds spef
+BLOCK_STAGES := synth floorplan pdn place gates spares tree scan cts global-route route eco closure clock-leaves finish gds spef
 
 .PHONY: $(addprefix block-,$(BLOCK_STAGES))
 $(addprefix block-,$(BLOCK_STAGES)): block-%: $(BLOCK_SOURCE)/applied

@@ -49,7 +49,7 @@ four-fault: $(FOUR_SOURCE)/applied
 # its own settings and build folder: make four-place, four-route, ...
 FOUR_VARS := DESIGN=$(FOUR_DESIGN) FLOW_OUT=$(FOUR_FLOW) PRODUCT_SETTINGS=$(FOUR_SETTINGS) CLOSURE=1
 
-FOUR_STAGES := synth floorplan pdn place gates spares tree scan cts global-route route eco closure finish gds spef
+FOUR_STAGES := synth floorplan pdn place gates spares tree scan cts global-route route eco closure clock-leaves finish gds spef
 
 .PHONY: $(addprefix four-,$(FOUR_STAGES))
 $(addprefix four-,$(FOUR_STAGES)): four-%: $(FOUR_SOURCE)/applied
