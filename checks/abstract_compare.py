@@ -3,12 +3,14 @@
 # Outline, pins and supply pins of two abstracts
 # ----------------------------------------------------------------------
 
-# Usage: abstract_compare.py BASE.lef NEW.lef [--shift-pin NAME]
+# Usage: abstract_compare.py BASE.lef NEW.lef [--edge-shapes] [--shift-pin NAME]
 #
 # SIZE and every PIN block (direction, use and shapes, supply pins too)
 # must be equal. Obstructions may differ and are only counted by layer.
-# --shift-pin moves one shape of a pin of the new abstract as a planted
-# fault, which must fail.
+# --edge-shapes compares only the shapes of a signal pin that touch the
+# outline, the pin plan that a top routes to; a new layout draws its own
+# wire from the pin to the first via. --shift-pin moves one shape of a
+# pin of the new abstract as a planted fault, which must fail.
 
 import argparse
 import collections
@@ -18,6 +20,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("base")
 parser.add_argument("new")
+parser.add_argument("--edge-shapes", action="store_true")
 parser.add_argument("--shift-pin")
 arguments = parser.parse_args()
 
@@ -67,6 +70,32 @@ if arguments.shift_pin:
         sys.exit(f"abstract_compare.py: no shape of pin {arguments.shift_pin} to move")
     numbers = [float(value) for value in re.findall(r"-?[0-9.]+", shapes[index])]
     shapes[index] = "RECT " + " ".join(f"{value + 0.036:g}" for value in numbers) + " ;"
+
+
+
+# The attributes of a signal pin and, by layer, its shapes on the outline
+def edge_view(size, lines):
+    if "USE POWER ;" in lines or "USE GROUND ;" in lines:
+        return lines
+    width, height = (float(value) for value in size.replace(";", "").split("BY"))
+    kept = []
+    layer = None
+    for text in lines:
+        words = text.split()
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            if min(x0, x1) <= 0 or max(x0, x1) >= width or min(y0, y1) <= 0 or max(y0, y1) >= height:
+                kept.append(f"{layer} {text}")
+        elif words[0] not in ("PORT", "END"):
+            kept.append(text)
+    return sorted(kept)
+
+
+if arguments.edge_shapes:
+    base_pins = {name: edge_view(base_size, lines) for name, lines in base_pins.items()}
+    new_pins = {name: edge_view(new_size, lines) for name, lines in new_pins.items()}
 
 # ----------------------------------------------------------------------
 # Comparison

@@ -95,19 +95,20 @@ block-handoff:
 	$(MAKE) --no-print-directory block-compare
 
 # Release 1.3's abstract against that of route-07's database, which
-# releases 1.1 and 1.2 handed off: outline, pins and supply pins must be
-# equal, so that a top keeps its pin plan. The fault shifts one clk
-# shape and must fail.
+# releases 1.1 and 1.2 handed off: the outline, the supply pins and every
+# signal pin's shapes on the outline must be equal, so that a top keeps
+# its pin plan. The pin's own wire to its first via is the new layout's.
+# The fault shifts one clk shape and must fail.
 .PHONY: block-compare block-compare-fault
 block-compare: $(ECO_BASE)
 	$(MAKE) --no-print-directory $(ECO_BASE_VIEWS)/cumbia_pre.lef VIEWS_SOURCE=$(ECO_OUT)/base \
 	  VIEWS_OUT=$(ECO_BASE_VIEWS) LOGS=$(BLOCK_FLOW)/logs REPORTS=$(BLOCK_FLOW)/reports
 	python3 checks/abstract_compare.py $(ECO_BASE_VIEWS)/cumbia_pre.lef $(BLOCK_FLOW)/views/cumbia_pre.lef \
-	  | tee $(BLOCK_FLOW)/reports/abstract_compare.txt
+	  --edge-shapes | tee $(BLOCK_FLOW)/reports/abstract_compare.txt
 
 block-compare-fault:
 	! python3 checks/abstract_compare.py $(ECO_BASE_VIEWS)/cumbia_pre.lef $(BLOCK_FLOW)/views/cumbia_pre.lef \
-	  --shift-pin clk
+	  --edge-shapes --shift-pin clk
 
 # The floorplan and gate faults damage copies of the block's own
 # placement, without make's rule for the placed database, so that a
