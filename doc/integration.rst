@@ -18,33 +18,22 @@ packetizer on its east edge. An instance is placed in R0 or MX, which
 keeps the acquisition edge on the west. MX reverses the order of the
 pins along both edges.
 
-This document describes the block as release 2.0 hands it off, which
-is release 1.2 unchanged, and in section 11 the four-lane derivative
-``cumbia_pre_4lane`` that release 2.0 adds. Release 1.2 is
-release 1.1 with one functional change, made as a metal-only ECO: a
-write to ``STATUS`` clears the bit-error count (specification, revision
-history). Its layout is route-07's final database, the layout of
-release 1.1, with six spare cells rewired and 16 nets routed again
-(run spare-02, section 10). Every cell, place, pin and supply strap is
-route-07's. Route-07 was built by ``make release`` at 8 threads from a
-fresh clone and an empty build folder, and signed off in runs
-signoff-09 and signoff-10.
+This document describes release 1.3 of the block, and in section 11
+the four-lane derivative ``cumbia_pre_4lane``. Release 1.3 is release
+1.2 with one change of behaviour. A ``LOCK_POLY`` write that abandons a
+folding record now does so in its own decode cycle, so a read or clear
+in the next packet sees the abandon (specification, revision history).
+Release 1.3 is laid out again from its RTL by the block's flow, in run
+route-13. Its outline, pins and supply pins are placed as in route-07,
+the layout of releases 1.1 and 1.2, while the placement, the clock tree
+and the routing are new (section 10).
 
-The figures of this document name the run that produced them. Release
-1.2's runs are spare-02 (the ECO on route-07's database), signoff-12
-(its recorded whole sign-off in the ECO's own configuration),
-signoff-14 (the release run against that record) and checks-06 (the
-project's own checks, views and views checks on the ECO's layout), all
-from one ``make release`` in a fresh clone with an empty build folder
-at 8 threads. Figures that name route-07 or signoff-09 are release
-1.1's. They hold for release 1.2 where the ECO leaves them as they
-were: the placement, clock tree, power grid and supply pins are
-route-07's, the static IR drop and power read the same to 0.01 points
-and 0.1 mW, every port path's slack in signoff-12 lies within 1.5 ps of
-signoff-09's (the largest at ``acq_data[34]`` at FF), and the worst
-slack of each mode and corner within 1.0 ps. Paths from the packet's
-port registers lost up to 31 ps at SS to the load of the patch and
-keep at least +139.2 ps, through the patch itself.
+The figures of this document name the run that produced them. Route-13
+is the layout, and signoff-37 is its recorded whole sign-off in the
+block's configuration. The project's own checks, the hand-off views and
+the views checks were run on route-13's final database and SPEF.
+Signoff-37 passed 28 checks and failed one, the clock slew at TT
+(section 4.2), so route-13 is not signed off.
 
 1.1 Size
 --------
@@ -54,23 +43,23 @@ The sizes of one instance are listed below.
 =================  ===============================================  ===============
 Quantity           Value                                            Run
 =================  ===============================================  ===============
-Die outline        150.552 x 120.420 um, 18,129.5 um\ :sup:`2`      route-07
-Outline ratio      1.2502 : 1, west-east to north-south             route-07
-Core               145.152 x 116.100 um                             route-07
-Standard cells     47,116, plus 2,732 tap cells                     signoff-09
-Cell area          7,604.6 um\ :sup:`2`                             signoff-09
-Flops              6,860 ``SDFH``: 6,788 in the scan chains and     route-07
+Die outline        150.552 x 120.420 um, 18,129.5 um\ :sup:`2`      route-13
+Outline ratio      1.2502 : 1, west-east to north-south             route-13
+Core               145.152 x 116.100 um                             route-13
+Standard cells     47,099, plus 2,732 tap cells                     signoff-37
+Cell area          7,603.9 um\ :sup:`2`                             signoff-37
+Flops              6,858 ``SDFH``: 6,786 in the scan chains and     route-13
                    72 spare flops
-Clock gates        51 ``ICGx2_ASAP7_75t_L``                         route-07
-Macros             4 ``fakeram_256x64``, 2,809.0 um\ :sup:`2`       route-07
-Utilization        54.2% at sizing, 62.3% routed                    route-07, signoff-09
+Clock gates        51 ``ICGx2_ASAP7_75t_L``                         route-13
+Macros             4 ``fakeram_256x64``, 2,809.0 um\ :sup:`2`       route-13
+Utilization        54.1% at sizing, 62.3% routed                    route-13, signoff-37
 =================  ===============================================  ===============
 
 The four instances take 72,518 um\ :sup:`2` of the chip. The macros sit
 in two rows against the south and north core edges, lane 0 in the south
 row (y = 2.160 to 44.160 um) and lane 1 in the north row (y = 76.248 to
 118.248 um). In each row the fold memory spans x = 49.518 to 66.238 um
-and the partial-sum memory x = 84.220 to 100.940 um (route-07).
+and the partial-sum memory x = 84.220 to 100.940 um (route-13).
 
 1.2 Lanes and Phases
 --------------------
@@ -85,7 +74,7 @@ three energies of a record cover only that record's two phases. The
 host finds the main cursor across all four phases from two records.
 
 The result bits below are constant zero at ``LANES`` = 2. Each is
-driven by a tie cell of its own (route-07).
+driven by a tie cell of its own (route-13).
 
 ======================  ==================================================
 Bits                    Reason
@@ -109,12 +98,13 @@ or south edge. Within each group the pins run south to north in bus
 order, from bit 0, and alternate between M4 and M6. Pins of one layer
 therefore stand at twice the pitch. The positions below are pin centres
 from the south-west corner of the block in R0, read from the abstract
-of route-07. Each pin is 0.084 um deep, 0.024 um wide on M4 and
+of route-13. Each pin is 0.084 um deep, 0.024 um wide on M4 and
 0.032 um wide on M6, and spans x = 0 to 0.084 um on the west edge and
 x = 150.468 to 150.552 um on the east edge. The abstract adds the pin's
 own wire of the same width, up to its first via, as a second shape, so
-the shapes of a pin reach 0.6 to 4.0 um from the edge (section 2.2). The pitch is the mean step,
-because each pin is snapped to a routing track.
+the shapes of a pin reach 0.6 to 3.2 um from the edge (section 2.2).
+The pitch is the mean step, because each pin is snapped to a routing
+track.
 
 ====================  ====  ===================  ==========  ==========  ==========
 Group                 Edge  Layer                First y     Last y      Pitch
@@ -143,19 +133,19 @@ row.
 ----------
 
 Signals and the clock use M1 to M7, and M8 and M9 carry only the power
-mesh. The routed wire of each layer is listed below (signoff-09), with
-the share of the clock nets read from the final database of route-07.
+mesh. The routed wire of each layer is listed below (signoff-37), with
+the share of the clock nets read from the final database of route-13.
 
 =====  ================================================  ==========  ==========
 Layer  Use in the block                                  Wire        Clock
 =====  ================================================  ==========  ==========
-M1     Cell pins, follow-pin rails                       0.62 mm     0.02 mm
-M2     Signals, clock, follow-pin rails                  54.86 mm    3.68 mm
-M3     Signals, clock                                    102.73 mm   4.86 mm
-M4     Signals, clock, pins, macro supply pins           56.75 mm    3.01 mm
-M5     Signals, clock trunk, straps                      9.41 mm     2.21 mm
-M6     Signals, clock trunk, pins, straps                25.36 mm    0.38 mm
-M7     Signals, vertical straps                          0.06 mm     0.0005 mm
+M1     Cell pins, follow-pin rails                       0.60 mm     0.02 mm
+M2     Signals, clock, follow-pin rails                  54.51 mm    3.75 mm
+M3     Signals, clock                                    101.96 mm   4.90 mm
+M4     Signals, clock, pins, macro supply pins           56.70 mm    2.96 mm
+M5     Signals, clock trunk, straps                      8.63 mm     2.29 mm
+M6     Signals, clock trunk, pins, straps                24.12 mm    0.34 mm
+M7     Signals, vertical straps                          0.015 mm    0.0006 mm
 M8     Power mesh                                        0           0
 M9     Power mesh and block supply pins                  0           0
 =====  ================================================  ==========  ==========
@@ -171,13 +161,14 @@ The abstract LEF obstructs M1 to M8 by the block's own shapes, without
 bloat, and leaves the approaches to the pins open. It gives the block's
 own straight wire of each pin's net on the pin's layer, from the pin to
 its first via, as a further shape of that pin, so that a top's wire
-that ends on the pin meets no line end of the block there. M9 carries only the supply pins (section 3.1), and the rest
-of M9 is free. A top may therefore route over the block on M9 between
-the straps, and on no lower layer, since the shapes of M1 to M8 cover
-the footprint densely. The views check places the abstract in a
-one-instance top in R0 and in MX and runs the detailed router's pin
-access, which found an access point on every one of the 207 signal
-pins in both orientations (section 9).
+that ends on the pin meets no line end of the block there. M9 carries
+only the supply pins (section 3.1), and the rest of M9 is free. A top
+may therefore route over the block on M9 between the straps, and on no
+lower layer, since the shapes of M1 to M8 cover the footprint densely.
+The views check places the abstract in a one-instance top in R0 and in
+MX and runs the detailed router's pin access, which found an access
+point on every one of the 207 signal pins in both orientations
+(route-13, section 9).
 
 3 Power
 =======
@@ -187,7 +178,7 @@ pins in both orientations (section 9).
 
 ``VDD`` and ``VSS`` are pins on M9, as north-south straps 1.6 um wide
 from y = 2.151 to 118.269 um. The strap positions are listed below as
-left edges from the south-west corner in R0 (route-07).
+left edges from the south-west corner in R0 (route-13).
 
 =======  ======  ============  ===========  ==========
 Net      Straps  First x       Last x       Pitch
@@ -215,35 +206,35 @@ strap of both nets in R0 and in MX, and no shape of the other net
 3.2 Power
 ---------
 
-One instance draws 48.6 mW on the testbench's sustained workload in
+One instance draws 48.8 mW on the testbench's sustained workload in
 ``func``, at TT with the clock at 888 ps and 100% of the pins annotated
-(signoff-09). The share of each group is listed below.
+(signoff-37). The share of each group is listed below.
 
 =============  ========  ===========================
 Group          Power     Run
 =============  ========  ===========================
-Clock network  7.7 mW    signoff-09
-Sequential     9.2 mW    signoff-09
-Combinational  3.0 mW    signoff-09
-Macros         28.7 mW   signoff-09, estimate
-Total          48.6 mW   signoff-09, estimate
+Clock network  8.0 mW    signoff-37
+Sequential     9.1 mW    signoff-37
+Combinational  2.9 mW    signoff-37
+Macros         28.7 mW   signoff-37, estimate
+Total          48.8 mW   signoff-37, estimate
 =============  ========  ===========================
 
-Of the total, 27.1 mW is internal, 4.8 mW switching and 0.6 mW leakage
+Of the total, 27.3 mW is internal, 4.8 mW switching and 0.6 mW leakage
 power. The macro power comes from the macro's typical Liberty view and
 the stated 4 mW per macro, which makes it and the total estimates. The
 activity comes from a simulation without cell delays and leaves out
-glitch power. Four instances draw about 194 mW on this workload.
+glitch power. Four instances draw about 195 mW on this workload.
 
 3.3 Static IR Drop
 ------------------
 
 The static drop of the block, with every M9 strap held at the supply,
-is 5.95 mV (0.85%) on ``VDD`` and 5.48 mV (0.78%) on ``VSS``, at 0.70 V
-and 48.6 mW (signoff-09, estimate, because it rests on the macro
-power). The worst points lie at hold buffers beside the pin edge of
-lane 0's partial-sum memory, at (83.2, 33.8) um on ``VDD`` and at
-(83.3, 23.8) um on ``VSS``.
+is 8.44 mV (1.21%) on ``VDD`` and 8.90 mV (1.27%) on ``VSS``, at 0.70 V
+and 48.8 mW (signoff-37, estimate, because it rests on the macro
+power). On both rails the worst point lies at the clock leaf buffer of
+lane 0's partial-sum memory, beside the memory's pin edge, at (83.1,
+44.0) um on ``VDD`` and at (83.1, 43.7) um on ``VSS``.
 
 The limit of 3% per rail covers the block and the levels above it
 together, because their drops add. The share left to the top, for its
@@ -252,13 +243,14 @@ grid, bumps and package down to the block's M9 pins, is listed below.
 =======  ============  ===============  ===============  ===========================
 Rail     Limit         Block            Left to top      Run
 =======  ============  ===============  ===============  ===========================
-``VDD``  3%, 21.0 mV   0.85%, 5.95 mV   2.15%, 15.1 mV   signoff-09, estimate
-``VSS``  3%, 21.0 mV   0.78%, 5.48 mV   2.22%, 15.5 mV   signoff-09, estimate
+``VDD``  3%, 21.0 mV   1.21%, 8.44 mV   1.79%, 12.6 mV   signoff-37, estimate
+``VSS``  3%, 21.0 mV   1.27%, 8.90 mV   1.73%, 12.1 mV   signoff-37, estimate
 =======  ============  ===============  ===============  ===========================
 
 M9 is thin in this kit, and the sign-off closing notes for ASAP7 report
 1.3% to 2.7% of drop from the bump arrangement alone. The top's feed to
-the four instances must therefore be dense to stay within its 2.15% on ``VDD``.
+the four instances must therefore be dense to stay within its 1.73% on
+``VSS``.
 
 4 Clock
 =======
@@ -269,50 +261,52 @@ the four instances must therefore be dense to stay within its 2.15% on ``VDD``.
 ``clk`` is on M4 on the west edge, at y = 43.596 um. It drives two
 ``BUFx24_ASAP7_75t_L`` cells, the root of the tree that feeds the clock
 gates and the first of two delay buffers ahead of the tree of the
-ungated registers. The pin with its net loads the driver with 18.3 fF
-at SS, 18.6 fF at TT and 19.2 fF at FF, of which 13.7 fF is wire, and
+ungated registers. The pin with its net loads the driver with 19.4 fF
+at SS, 19.8 fF at TT and 20.3 fF at FF, of which 14.9 fF is wire, and
 the timing views give the same figures as the pin's capacitance
-(route-07).
+(route-13).
 
 The block was timed with ``clk`` driven by ``BUFx8_ASAP7_75t_L``, which
 stands for a leaf of the top's clock tree, and the top must drive
 ``clk`` at least as hard. With that driver and the load above, the
-clock driver report (``make report-clock-driver``, a session for each
-corner with the sign-off's constraints and 5% derates) gives the
-figures below, with the late derate (checks-06).
+clock driver report (``make report-clock-driver`` with
+``BLOCK_CHECK_VARS``, as ``make block-own-checks`` runs it, a session
+for each corner with the sign-off's constraints and 5% derates) gives
+the figures below, with the late derate (route-13).
 
 ======  =========  ===============  ==================================
 Corner  Load (fF)  Rise at the pin  Rise delay to the nearer buffer
 ======  =========  ===============  ==================================
-SS      18.3       40.0 ps          18.4 ps
-TT      18.6       26.2 ps          14.6 ps
-FF      19.2       17.5 ps          13.0 ps
+SS      19.4       42.2 ps          17.1 ps
+TT      19.8       28.3 ps          12.6 ps
+FF      20.3       19.8 ps          10.8 ps
 ======  =========  ===============  ==================================
 
 The delay counts from the ideal edge at the driver's input to the
-input of ``delaybuf_10_clk``. The other root buffer, ``clkbuf_0_clk``,
-is reached at 28.2 ps with a rising transition of 71.4 ps at SS, which
+input of ``delaybuf_8_clk``. The other root buffer, ``clkbuf_0_clk``,
+is reached at 27.7 ps with a rising transition of 68.6 ps at SS, which
 the sign-off's clock slew limit does not cover since it applies at the
 registers. The arrivals in section 4.2 include this driver.
 
 4.2 Insertion Delay and Skew
 ----------------------------
 
-The clock arrivals at the 6,860 flops, the 6,788 chained flops and the
-72 spare flops, are listed below (signoff-09). Arrivals count from
+The clock arrivals at the 6,858 flops, the 6,786 chained flops and the
+72 spare flops, are listed below (signoff-37). Arrivals count from
 the ideal edge at the driver's input and are taken midway between the
 early and late arrival, with 5% OCV. The spread is the largest
-difference between two flops. The early-to-late range gives the
-earliest early and the latest late arrival (route-07, own clock check).
+difference between two flops. The range and the early-to-late range,
+which gives the earliest early and the latest late arrival, come from
+the own clock check on route-13.
 The port offset is the largest distance of one of the 217 port
 registers from the mean, against a limit of 44.4 ps.
 
 ======  ========  ==================  ========  ==================  ===============
 Corner  Mean      Range               Spread    Early to late       Port offset
 ======  ========  ==================  ========  ==================  ===============
-SS      248.4 ps  221.6 to 265.7 ps   44.1 ps   204.6 to 285.3 ps   11.9 ps
-TT      191.9 ps  171.6 to 205.0 ps   33.5 ps   158.8 to 220.8 ps   10.4 ps
-FF      159.8 ps  143.3 to 171.4 ps   28.2 ps   132.7 to 184.3 ps   9.8 ps
+SS      255.1 ps  226.1 to 276.4 ps   50.3 ps   208.8 to 295.5 ps   20.3 ps
+TT      195.8 ps  174.1 to 210.8 ps   36.6 ps   161.2 to 225.1 ps   14.7 ps
+FF      162.3 ps  144.7 to 174.6 ps   30.0 ps   134.1 to 186.6 ps   12.0 ps
 ======  ========  ==================  ========  ==================  ===============
 
 The port budgets of section 6 count from the mean arrival, so the top
@@ -320,22 +314,29 @@ balances its tree to that point. The neighbours' registers must see the
 edge when the block's registers do on average, which puts the block's
 ``clk`` pin one mean insertion delay ahead of them. The timing views
 give the tree from the pin itself, without the driver and without
-derates, as the rising clock-tree path listed below (route-07).
+derates, as the rising clock-tree path listed below (route-13).
 
 ======  ================  ================
 Corner  Shortest path     Longest path
 ======  ================  ================
-SS      201.1 ps          256.8 ps
-TT      158.9 ps          201.6 ps
-FF      134.2 ps          169.7 ps
+SS      204.2 ps          269.8 ps
+TT      160.7 ps          208.4 ps
+FF      135.2 ps          173.1 ps
 ======  ================  ================
 
 Each macro has a clock leaf buffer of its own, driven from the net of
-the nearest ungated register leaf. The four macros are clocked 11.2 to
-16.5 ps after the flop mean at SS (route-07, own clock check, an
+the nearest ungated register leaf. The four macros are clocked 23.5 to
+28.7 ps after the flop mean at SS (route-13, own clock check, an
 estimate, because the macro's clock pin comes from its typical view).
-The slowest clock transition at a flop is 24.8 ps at TT, against a
-limit of 60 ps (signoff-09).
+
+The slowest clock transition at a flop is 70.7 ps at TT, at
+``g_lane[0].u_lane.last_value[2]_reg``, against a limit of 60 ps, and
+19 of the 6,858 flop clock pins exceed the limit (signoff-37). This is
+the one check that signoff-37 failed. The 19 pins are on one leaf of
+lane 0's gated fold clock, 20 registers driven by a
+``BUFx12_ASAP7_75t_L`` that stands about 25 um from them on 65.7 um of
+wire (route-13). The slow transition is made inside the block, so it
+asks nothing of the top's clock.
 
 4.3 Clock Gates
 ---------------
@@ -344,8 +345,8 @@ The RTL has 29 clock gates, 12 in each lane, 2 in the sequencer and 3
 in the result unit. Before the tree is built, the 9 gates with more
 than 160 sinks are split by place into copies with the same enable, so
 that the layout holds 51 ``ICGx2_ASAP7_75t_L`` cells: 19 in each lane,
-6 in the sequencer and 7 in the result unit (route-07). Their clock
-pins are reached 74.1 to 115.0 ps before the flop mean at SS (route-07,
+6 in the sequencer and 7 in the result unit (route-13). Their clock
+pins are reached 60.4 to 127.3 ps before the flop mean at SS (route-13,
 own clock check). The port registers are on ungated branches. Every
 gate takes its test enable from ``scan_en`` and passes the clock while
 ``scan_en`` is high, and reset forces every enable on. The top needs no
@@ -374,8 +375,8 @@ any that have not left by then are lost, as are every record and
 read-back in progress.
 
 The path from ``rst_n`` to the first stage is bounded to one period
-and has no hold check. It met that bound with 574.0 ps to spare at SS
-(signoff-09). Because each instance synchronizes its own reset,
+and has no hold check. It met that bound with 570.7 ps to spare at SS
+(signoff-37). Because each instance synchronizes its own reset,
 the four instances can leave reset in different cycles.
 
 5.2 Ports in Reset
@@ -426,7 +427,7 @@ No port accepts a transfer while the logic behind it is in reset.
 ---------------------
 
 The sign-off times the block in two modes with extracted parasitics
-at SS, TT and FF (signoff-09). Both modes use a setup uncertainty of
+at SS, TT and FF (signoff-37). Both modes use a setup uncertainty of
 27 ps, a hold uncertainty of 8 ps and OCV derates of 5% on cells and
 nets. The macro takes 10%, because it has a typical view only. The
 modes are listed below.
@@ -438,12 +439,13 @@ func    888.8 ps   0             Functional operation and scan capture
 shift   10 ns      1             Scan shift at 100 MHz
 ======  =========  ============  ================================================
 
-The worst internal slacks of the block in ``func`` are +12.3 ps of
-setup at SS, from ``u_result.g_energy[0].g_present.low[2]_reg`` to
-``u_result.g_energy[0].g_present.low[23]_reg``, and +23.8 ps, +13.9 ps
-and +8.9 ps of hold at SS, TT and FF (signoff-09). The hold slack at FF
-is that of the scan link from ``g_lane[0].u_lane.a_word[21]_reg`` to
-``g_lane[0].u_lane.b_word[21]_reg``, which passes through no macro.
+The worst internal slacks of the block in ``func`` are +17.6 ps of
+setup at SS, from ``u_sequencer.record_state[2]_reg`` to
+``u_config.abandoned_records[14]_reg``, the count of abandoned records,
+and +25.3 ps, +14.0 ps and +9.0 ps of hold at SS, TT and FF
+(signoff-37). The hold slack at FF is that of the scan link from
+``u_sequencer.previous_low[2]_reg`` to
+``u_sequencer.previous_low[1]_reg``, which passes through no macro.
 
 6.2 Boundary Conditions and Port Budgets
 ----------------------------------------
@@ -461,7 +463,7 @@ Condition                           Value
 ==================================  ==========================================================
 Driver of every input but ``clk``   ``BUFx2_ASAP7_75t_L``
 Load on every output                4 fF
-Input pin loads on that driver      0.75 to 1.26 fF, ``scan_en`` 1.37 fF, at SS (route-07)
+Input pin loads on that driver      0.72 to 1.17 fF, ``scan_en`` 1.37 fF, at SS (route-13)
 Hold given by the neighbours        Inputs may change from the mean clock arrival on (0 ps
                                     minimum input delay)
 Hold needed by the neighbours       Outputs may change from the mean clock arrival on (0 ps
@@ -469,12 +471,12 @@ Hold needed by the neighbours       Outputs may change from the mean clock arriv
 ==================================  ==========================================================
 
 The budgets of each mode and the worst slacks measured against them in
-``func`` are listed below (signoff-09). Setup is given at SS,
+``func`` are listed below (signoff-37). Setup is given at SS,
 where it is least, and hold at every corner. The sign-off lists only
-the worst path into each endpoint, so the hold of ``res_ready`` at FF
-comes from a session on the final database with the FF hand-off SDC
-(route-07), where a path that the sign-off does not list reads 1.3 ps
-less.
+the worst path into each endpoint, so every port group was also timed
+from its ports in a session on the final database with the hand-off
+SDC of each corner (route-13). That session found no worse path than
+the sign-off lists.
 
 .. list-table::
    :header-rows: 1
@@ -492,63 +494,63 @@ less.
      - input
      - 0 / 355 ps
      - 0 / 355 ps
-     - 270.1 ps
-     - 49.3 ps
-     - 31.8 ps
-     - 19.0 ps
+     - 256.6 ps
+     - 31.5 ps
+     - 19.9 ps
+     - 9.5 ps
    * - ``res_ready``
      - input
      - 0 / 485 ps
      - 0 / 485 ps
-     - 67.7 ps
-     - 84.7 ps
-     - 54.4 ps
-     - 38.3 ps
+     - 84.8 ps
+     - 58.7 ps
+     - 36.0 ps
+     - 24.3 ps
    * - ``pt_valid``, ``pt_data``
      - output
      - 0 / 445 ps
      - 0 / 445 ps
-     - 252.6 ps
-     - 77.3 ps
-     - 51.4 ps
-     - 34.8 ps
+     - 256.0 ps
+     - 98.0 ps
+     - 66.5 ps
+     - 47.4 ps
    * - ``res_valid``, ``res_data``
      - output
      - 0 / 400 ps
      - 0 / 400 ps
-     - 308.1 ps
-     - 73.8 ps
-     - 50.1 ps
-     - 35.1 ps
+     - 295.1 ps
+     - 94.6 ps
+     - 65.3 ps
+     - 47.7 ps
    * - ``scan_in``
      - input
      - 0 / 266.6 ps
      - 0 / 3 ns
-     - 406.5 ps
-     - 40.9 ps
-     - 21.9 ps
-     - 11.2 ps
+     - 364.2 ps
+     - 34.9 ps
+     - 19.8 ps
+     - 10.9 ps
    * - ``scan_out``
      - output
      - 0 / 266.6 ps
      - 0 / 3 ns
-     - 439.5 ps
-     - 84.0 ps
-     - 58.2 ps
-     - 41.6 ps
+     - 399.8 ps
+     - 75.7 ps
+     - 52.3 ps
+     - 37.7 ps
    * - ``rst_n``
      - input
      - 888.8 ps, no hold
      - 10 ns, no hold
-     - 574.0 ps
+     - 570.7 ps
      -
      -
      -
 
 The scan ports take 30% of the period in each mode, which keeps them
-timed in ``func``. In ``shift`` the scan ports have 6,784.4 ps of setup
-slack at ``scan_in`` and 6,817.4 ps at ``scan_out`` at SS, and every
-hold slack equals that of ``func`` (signoff-09). ``scan_en`` has
+timed in ``func``. In ``shift`` the scan ports have 6,742.1 ps of setup
+slack at ``scan_in`` and 6,777.6 ps at ``scan_out`` at SS, and every
+hold slack equals that of ``func`` (signoff-37). ``scan_en`` has
 the scan budget in the SDC, but it is held constant by case analysis in
 both modes. Its change between shift and capture is therefore not timed
 in the block, and the top must time it.
@@ -566,7 +568,7 @@ The top must keep the following margins:
 - Hold across the boundary is timed at the top, with the block's views
   or with its netlist and SPEF, at least at FF and SS.
 - The packetizer's path across the channel meets the 485 ps budget of
-  ``res_ready`` in full, because the block has only 67.7 ps of setup
+  ``res_ready`` in full, because the block has only 84.8 ps of setup
   slack at SS on that port.
 - Where the top times the block with the Liberty views, it reads each
   corner's late view with ``read_liberty -max`` and its early view with
@@ -583,14 +585,14 @@ The top must keep the following margins:
 The stall and broadcast registers (``gap_freeze``, ``ready_freeze`` and
 the ``bcast_`` registers) start a path group of their own,
 ``stall_broadcast``, which fans out to every lane and macro. Its worst
-slacks are listed below (route-07, own path group report on the final
+slacks are listed below (route-13, own path group report on the final
 database and its SPEF).
 
 ======  =========  =========  =========
 Corner  Setup      Hold       Endpoints
 ======  =========  =========  =========
-SS      +19.2 ps   +29.4 ps   1,577
-FF      +401.7 ps  +9.0 ps    1,577
+SS      +17.7 ps   +29.8 ps   1,593
+FF      +404.4 ps  +9.9 ps    1,593
 ======  =========  =========  =========
 
 No port is in this group, and it asks nothing of the top. Its
@@ -609,44 +611,45 @@ cannot be read at the top without them. The hand-off SDCs,
 ``cumbia_pre_<mode>_<corner>.sdc`` for each mode and corner, are the
 sign-off SDCs as they ran, with the reference register's early and late
 arrival at that corner, derated, written into every port delay as a
-number. The references are listed below (checks-06).
+number. The references are listed below (route-13).
 
 ======  ======  ==================================================  ==========  ==========
 Mode    Corner  Reference register                                  Early       Late
 ======  ======  ==================================================  ==========  ==========
-func    SS      ``u_config.rec_reciprocal[0]_reg``                  231.307 ps  265.566 ps
-func    TT      ``g_lane[0].u_lane.negative_tap[17]_reg``           177.812 ps  205.988 ps
-func    FF      ``g_lane[0].u_lane.reciprocal_triple[21]_reg``      147.299 ps  172.321 ps
-shift   SS      ``u_config.rec_reciprocal[0]_reg``                  231.307 ps  265.566 ps
-shift   TT      ``g_lane[0].u_lane.negative_tap[17]_reg``           177.812 ps  205.988 ps
-shift   FF      ``g_lane[0].u_lane.reciprocal_triple[21]_reg``      147.299 ps  172.321 ps
+func    SS      ``u_sequencer.readout_delay[4][12]_reg``            235.798 ps  274.311 ps
+func    TT      ``g_lane[0].u_lane.fit_coefficient[4][16]_reg``     181.104 ps  210.500 ps
+func    FF      ``g_lane[1].u_lane.product_partial_carry[52]_reg``  150.602 ps  173.992 ps
+shift   SS      ``u_sequencer.readout_delay[4][12]_reg``            235.798 ps  274.311 ps
+shift   TT      ``g_lane[0].u_lane.fit_coefficient[4][16]_reg``     181.104 ps  210.500 ps
+shift   FF      ``g_lane[1].u_lane.product_partial_carry[52]_reg``  150.602 ps  173.992 ps
 ======  ======  ==================================================  ==========  ==========
 
 At SS in ``func``, for example, the acquisition inputs get a maximum
-input delay of 620.566 ps (355 + 265.566) and a minimum of 231.307 ps
+input delay of 629.311 ps (355 + 274.311) and a minimum of 235.798 ps
 from the edge at the ``clk`` port. A top that times the block with the
 views and these SDCs therefore counts the budgets from the same point
 as the sign-off did.
 
 In ``shift`` the reference register is the one of ``func``, since
-every clock gate passes the clock while ``scan_en`` is high. The
-hand-off SDCs give every port path that the sign-off run lists, in both
-modes and at every corner, the sign-off's slack within 0.01 ps
-(section 9). The ``stall_broadcast`` group is copied into the hand-off
-SDCs with its registers by name, so they too need the block's netlist
-wherever that group is read.
+every clock gate passes the clock while ``scan_en`` is high. The views
+check holds the hand-off SDCs to the slack that the sign-off run lists
+for every port path, in both modes and at every corner. For route-13
+that comparison with signoff-37 was not made (section 9). The
+``stall_broadcast`` group is copied into the hand-off SDCs with its
+registers by name, so they too need the block's netlist wherever that
+group is read.
 
 7 Scan
 ======
 
-The 6,788 chained flops form eight chains, from ``scan_in[i]`` to
+The 6,786 chained flops form eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, all on the west edge. The flops are split into eight
 horizontal bands of equal count, chain 0 in the southmost band, and
 each chain runs through four stripes of its band, east and west in
 turn, so that it starts and ends near the west edge (specification,
 section 13.4). The 72 spare flops are in no chain (section 8). The
 chains are listed below with their end flops and wire length from the
-flow's chain report, and the polarity at ``scan_out`` (route-07).
+flow's chain report, and the polarity at ``scan_out`` (route-13).
 
 .. list-table::
    :header-rows: 1
@@ -660,60 +663,60 @@ flow's chain report, and the polarity at ``scan_out`` (route-07).
      - Last flop, at ``scan_out``
    * - 0
      - 848
-     - 1,910.3 um
+     - 1,866.5 um
      - true
-     - ``g_lane[0].u_lane.u_fold_ram.skid_data[13]_reg``
-     - ``g_lane[0].u_lane.fit_coefficient[7][3]_reg``
+     - ``g_lane[0].u_lane.fit_coefficient[2][18]_reg``
+     - ``g_lane[0].u_lane.fit_coefficient[5][10]_reg``
    * - 1
      - 849
-     - 1,933.4 um
+     - 1,857.7 um
      - inverted
-     - ``g_lane[0].u_lane.fit_coefficient[3][11]_reg``
-     - ``g_lane[0].u_lane.bcast_transform[13]_reg``
+     - ``g_lane[0].u_lane.fit_coefficient[8][10]_reg``
+     - ``g_lane[0].u_lane.bcast_transform[14]_reg``
    * - 2
-     - 849
-     - 1,863.3 um
-     - inverted
-     - ``u_sequencer.inplace_pair[6]_reg``
-     - ``u_sequencer.readout_live[8]_reg``
+     - 848
+     - 1,772.6 um
+     - true
+     - ``u_sequencer.inplace_pair[5]_reg``
+     - ``u_sequencer.readout_delay[1][20]_reg``
    * - 3
      - 848
-     - 2,008.9 um
+     - 2,001.8 um
      - true
-     - ``u_sequencer.readout_delay[2][20]_reg``
-     - ``u_config.agg_state[0]_reg``
+     - ``u_sequencer.readout_delay[3][20]_reg``
+     - ``u_config.rec_agg_state[19]_reg``
    * - 4
      - 848
-     - 2,182.8 um
+     - 2,037.2 um
      - true
-     - ``u_sequencer.arrived[87]_reg``
-     - ``u_sequencer.arrived[72]_reg``
+     - ``u_sequencer.arrived[95]_reg``
+     - ``u_sequencer.arrived[202]_reg``
    * - 5
-     - 849
-     - 1,876.7 um
-     - inverted
+     - 848
+     - 1,930.8 um
+     - true
      - ``u_pass.stage_data[42]_reg``
-     - ``u_sequencer.arrived[32]_reg``
+     - ``u_sequencer.arrived[42]_reg``
    * - 6
      - 848
-     - 1,994.3 um
+     - 2,169.8 um
      - true
-     - ``g_lane[1].u_lane.fit_coefficient[7][10]_reg``
-     - ``g_lane[1].u_lane.fit_coefficient[2][3]_reg``
+     - ``g_lane[1].u_lane.fit_coefficient[8][9]_reg``
+     - ``g_lane[1].u_lane.fit_coefficient[6][12]_reg``
    * - 7
      - 849
-     - 2,146.2 um
+     - 1,905.8 um
      - inverted
-     - ``g_lane[1].u_lane.fit_coefficient[6][14]_reg``
-     - ``g_lane[1].u_lane.fit_coefficient[11][18]_reg``
+     - ``g_lane[1].u_lane.fit_coefficient[7][13]_reg``
+     - ``g_lane[1].u_lane.fit_coefficient[6][18]_reg``
 
 The ``SDFH`` flop has only an inverted output, so the data inverts at
 every flop. A chain of odd length delivers its data inverted at
 ``scan_out``, and one of even length delivers it true. The scan
-simulation of the final netlist traced all 6,788 chained flops into the
+simulation of the final netlist traced all 6,786 chained flops into the
 eight chains, found none of the 72 spare flops in a chain, and compared
-2,052 bits at ``scan_out`` over 1,105 shift cycles with no mismatch
-(route-07). It runs at logic level without delays, so capture cycles
+2,054 bits at ``scan_out`` over 1,105 shift cycles with no mismatch
+(route-13). It runs at logic level without delays, so capture cycles
 are not simulated and shift timing rests on the sign-off's ``shift``
 mode.
 
@@ -765,7 +768,7 @@ control patches and 4 flops. The mix of gates is given in the
 specification, section 13.6.
 
 The clusters are listed below with the mean position of their cells
-from the south-west corner in R0, in the final database (route-07).
+from the south-west corner in R0, in the final database (route-13).
 Every spare cell is FIRM from the moment it is placed, and the spare
 check found all 506 cells of the clusters, tie cells included, at the
 positions of the placement stage's spare report.
@@ -782,134 +785,134 @@ positions of the placement stage's spare report.
      - Flops
    * - ``spare_lane0_0``
      - Lane 0
-     - 19.6 um
-     - 28.7 um
+     - 19.4 um
+     - 27.9 um
      - 19
      - 3
    * - ``spare_lane0_1``
      - Lane 0
-     - 39.3 um
-     - 23.9 um
+     - 38.8 um
+     - 24.9 um
      - 19
      - 3
    * - ``spare_lane0_2``
      - Lane 0
-     - 49.5 um
-     - 55.3 um
+     - 49.0 um
+     - 55.1 um
      - 19
      - 3
    * - ``spare_lane0_3``
      - Lane 0
-     - 74.5 um
-     - 22.0 um
+     - 75.1 um
+     - 23.2 um
      - 19
      - 3
    * - ``spare_lane0_4``
      - Lane 0
-     - 98.6 um
-     - 46.7 um
+     - 109.3 um
+     - 23.7 um
      - 19
      - 3
    * - ``spare_lane0_5``
      - Lane 0
-     - 115.2 um
-     - 25.7 um
+     - 107.7 um
+     - 47.7 um
      - 19
      - 3
    * - ``spare_lane0_6``
      - Lane 0
-     - 118.8 um
-     - 47.4 um
+     - 123.2 um
+     - 28.5 um
      - 19
      - 3
    * - ``spare_lane0_7``
      - Lane 0
-     - 137.4 um
-     - 41.1 um
+     - 135.1 um
+     - 45.4 um
      - 19
      - 3
    * - ``spare_lane1_0``
      - Lane 1
-     - 17.1 um
-     - 94.7 um
+     - 17.6 um
+     - 95.5 um
      - 19
      - 3
    * - ``spare_lane1_1``
      - Lane 1
-     - 38.7 um
-     - 96.6 um
+     - 38.5 um
+     - 96.7 um
      - 19
      - 3
    * - ``spare_lane1_2``
      - Lane 1
-     - 59.6 um
-     - 57.0 um
+     - 60.3 um
+     - 56.1 um
      - 19
      - 3
    * - ``spare_lane1_3``
      - Lane 1
-     - 78.1 um
-     - 56.6 um
+     - 82.6 um
+     - 56.5 um
      - 19
      - 3
    * - ``spare_lane1_4``
      - Lane 1
-     - 74.8 um
-     - 103.1 um
+     - 74.6 um
+     - 103.7 um
      - 19
      - 3
    * - ``spare_lane1_5``
      - Lane 1
-     - 72.6 um
-     - 76.2 um
+     - 71.9 um
+     - 76.7 um
      - 19
      - 3
    * - ``spare_lane1_6``
      - Lane 1
-     - 103.9 um
-     - 67.3 um
+     - 105.8 um
+     - 72.3 um
      - 19
      - 3
    * - ``spare_lane1_7``
      - Lane 1
      - 113.7 um
-     - 99.3 um
+     - 100.4 um
      - 19
      - 3
    * - ``spare_result_0``
      - Result
-     - 97.7 um
-     - 68.3 um
+     - 95.9 um
+     - 67.7 um
      - 18
      - 4
    * - ``spare_result_1``
      - Result
-     - 120.5 um
-     - 74.2 um
+     - 119.0 um
+     - 73.6 um
      - 18
      - 4
    * - ``spare_result_2``
      - Result
-     - 135.5 um
-     - 94.1 um
+     - 136.9 um
+     - 67.0 um
      - 18
      - 4
    * - ``spare_result_3``
      - Result
-     - 137.3 um
-     - 66.9 um
+     - 135.8 um
+     - 93.0 um
      - 18
      - 4
    * - ``spare_sequencer_0``
      - Sequencer
-     - 14.5 um
-     - 66.3 um
+     - 15.5 um
+     - 65.3 um
      - 18
      - 4
    * - ``spare_sequencer_1``
      - Sequencer
-     - 38.4 um
-     - 54.2 um
+     - 41.2 um
+     - 54.9 um
      - 18
      - 4
 
@@ -933,33 +936,23 @@ follows:
   the tie and connected. It has only an inverted output (``QN``), and it
   stays out of the scan chains.
 
-Release 1.2 used six gates of ``spare_lane1_1``, listed below with
-their new function (spare-02). The other 500 spare cells are unused and
-at their places, which the spare check confirms. The configuration
-registers and the pattern lock, about 2,950 cells together, have no
-cluster of their own, so a later change to them also reaches into a
-lane's cluster.
-
-=============================  ======================================================
-Spare                          Function in release 1.2
-=============================  ======================================================
-``spare_lane1_1_nor2x1_0``     Address bits 2 and 1 both low
-``spare_lane1_1_nand2x1_0``    Not (address bits 2 to 0 equal to 001)
-``spare_lane1_1_nor2x1_1``     Address bits 3 to 0 equal to 0001
-``spare_lane1_1_nor2x1_2``     Write strobe and address bits 7 to 4 all low
-``spare_lane1_1_aoi21x1_0``    Count kept: no reset, no ``LOCK_POLY`` or ``STATUS`` write
-``spare_lane1_1_invx1_0``      Count cleared: its inverse
-=============================  ======================================================
+No spare cell is in use in release 1.3, and all 506 are at their
+places, which the spare check confirms. The configuration registers and
+the pattern lock, 3,390 cells together at placement (route-13), have no
+cluster of their own, so a later change to them reaches into a cluster
+of a lane or of the sequencer.
 
 9 Views
 =======
 
-``make handoff`` writes the views from the final database of a flow run
-and compares the timing views and hand-off SDCs with flat timing. For
-release 1.2 the views were built from the ECO's final database and a
-SPEF extracted from it with the flow's own extraction, and checked in
-the same way (checks-06). Each view, what it was checked against and what
-was not checked are listed below.
+``make block-views`` writes the views from the final database of the
+block's flow and from a SPEF extracted from it with the flow's own
+extraction. ``make block-handoff`` then compares the timing views and
+hand-off SDCs with flat timing, checks the abstract and the Liberty
+views physically, and compares the abstract with route-07's
+(section 10). For release 1.3 the views were written from route-13's
+final database and SPEF and checked in the same way. Each view, what it
+was checked against and what was not checked are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -972,7 +965,7 @@ was not checked are listed below.
    * - ``cumbia_pre.gds``
      - The final GDS, with fill
      - Sign-off DRC (the kit's deck) and LVS, and the GDS against the
-       database (signoff-09)
+       database (signoff-37)
      - DRC outside the 42 of 208 windows that the deck drew, the 17
        rules that stock blocks break too, the macros' interiors (black
        boxes), and devices, which the kit's LVS does not extract
@@ -982,7 +975,7 @@ was not checked are listed below.
        M4) or four (M5 to M7) closed, open around each signal pin, its
        own wire up to its first via (a pin shape) and its keep-out; M8
        obstructed by its straps, the M9 straps as ``VDD`` and ``VSS``
-       pins (576 KB, 12,930 rectangles)
+       pins (558 KB, 12,512 rectangles)
      - Pin access by the detailed router on every signal pin, and a top
        M9 grid on every supply strap, in a one-instance top in R0 and
        MX
@@ -1015,7 +1008,7 @@ was not checked are listed below.
      - The final netlist
      - Equivalence with the synthesized netlist and the RTL, with every
        compare point proved, and the testbench runs on the netlist
-       (signoff-09)
+       (signoff-37)
      - Equivalence with ``scan_en`` high and at ``scan_out``, capture
        cycles, and timing in simulation
    * - ``cumbia_pre.scandef``
@@ -1034,28 +1027,37 @@ input, pass-through, result and scan output) at SS, TT and FF with flat
 timing, and each hand-off SDC with the sign-off run's figures on every
 port path that the sign-off lists, with a tolerance of 3 ps. A row that
 neither side times (the hold of ``rst_n``, and ``scan_en``, which the
-sign-off SDCs hold constant) counts as not timed. Its results are
-listed below (checks-06).
+sign-off SDCs hold constant) counts as not timed. Its results on
+route-13 are listed below.
 
 ===============================================  ========================  ======================================
 Comparison                                       Largest difference        Result
 ===============================================  ========================  ======================================
 Views against flat timing                        0.39 ps, on output ports  Pass, 48 of 48 rows
-Hand-off SDCs against the sign-off's port paths  0.01 ps                   Pass, 2,994 port paths in 78 rows,
-                                                                           18 rows not timed
+Hand-off SDCs against the sign-off's port paths                            Not made for route-13
 Abstract and Liberty views, physical                                       Pass, 207 of 207 pins with access in
                                                                            R0 and in MX, 23 of 23 straps joined
                                                                            in both, 6 of 6 Liberty views
 ===============================================  ========================  ======================================
 
 The input rows of the views agree with flat timing within 0.01 ps, and
-every larger difference lies on the outputs' clock-to-output. A planted
-fault, with the SS early view replaced by a copy of the late view, fails
-the check on the hold rows of the three output groups. A top that read only the
-late views would see that much hold slack too many on the outputs.
-Another, with the scan inputs of the shift SDC at SS held 20.7 ps
-later, fails on the scan input rows, and release 1.0's shift SDCs fail
-on every setup row of ``shift`` (run handoff-01).
+every larger difference lies on the outputs' clock-to-output.
+
+The comparison of the hand-off SDCs with signoff-37's port paths was
+not made, because signoff-37's per-path reports had been replaced by a
+later sign-off run in the same build folder when the check ran. In its
+place every port group was timed from its ports with the hand-off SDC
+of each corner in ``func`` (section 6.2), and its worst setup and hold
+slack at SS, TT and FF equals the one that signoff-37 lists to 0.1 ps.
+
+The planted faults of the views check were not run on route-13's
+views. On release 1.2's views a fault with the SS early view replaced
+by a copy of the late view failed the check on the hold rows of the
+three output groups (checks-06). A top that read only the late views
+would see that much hold slack too many on the outputs. Another, with
+the scan inputs of the shift SDC at SS held 20.7 ps later, failed on
+the scan input rows, and release 1.0's shift SDCs fail on every setup
+row of ``shift`` (run handoff-01).
 
 The physical part of the check places the abstract in a one-instance
 top with 8.64 um of margin, in R0 and in MX, and fails on any signal
@@ -1063,18 +1065,20 @@ pin without an access point within the keep-out depth (0.5 um) of the
 block's edge, on an obstruction over a pin, on a supply strap that no
 top strap of its own net touches or that one of the other net touches,
 and on a Liberty view without the ``pg_pin`` groups, the related supply
-pins or the outline area. Four planted faults fail it: an obstruction
-over ``clk``, release 1.0's M9 obstruction over the straps, the old
-area in the SS view, and the abstract written with the keep-out boxes
-obstructed, which leaves the 102 M6 pins without access in MX. In R0
-the same fault leaves every pin reachable along its own track, so that
-fault is caught in MX alone.
+pins or the outline area. Four planted faults failed it on release
+1.2's views (checks-06): an obstruction over ``clk``, release 1.0's M9
+obstruction over the straps, the old area in the SS view, and the
+abstract written with the keep-out boxes obstructed, which left the 102
+M6 pins without access in MX. In R0 the same fault left every pin
+reachable along its own track, so that fault is caught in MX alone. On
+route-13's abstract every pin has access in both orientations, 207 of
+them on their own track in R0 and 105 in MX.
 
 The abstract gives the block's metal as closed regions, not shape by
-shape, so a top reads it quickly (0.01 s against 1.3 s for release
-1.1's 62 MB). A top router can still use the gaps wider than the
-closing on M3 to M7, and may not route through the block on M1 and M2,
-which are 93% covered.
+shape, so a top reads it quickly (0.02 s for route-13's, against
+1.3 s for release 1.1's 62 MB). A top router can still use the gaps
+wider than the closing on M3 to M7, and may not route through the
+block on M1 and M2, which are 93% covered (route-13).
 
 The macro has one typical Liberty view, which the sign-off derates by
 10% at every corner. The figures that rest on it are estimates: the
@@ -1084,43 +1088,78 @@ timing of every internal path through a macro. The port arcs of the
 timing views start or end at the port registers and pass through no
 macro.
 
-10 Changes in Release 1.2
+10 Changes in Release 1.3
 =========================
 
-Release 1.2 changes the block's function in one register rule and its
-layout only in metal (section 8 and run spare-02). For the top it
-changes the views as listed below. The outline, the pins, their order
-and layers, the supply pins and the abstract's pin shapes are those of
-release 1.1, and so are every cell and place, the clock tree and the
-power grid, which the ECO's sign-off holds to route-07's database in
-its frozen check (signoff-12: ports, clock tree, base layers, pins, pin
-order and outline, 0 changes). ``make eco-compare`` writes the
-abstract of route-07's database with the same writer and compares it
-with release 1.2's: the outline, all 209 pins (207 signal pins and
-``VDD`` and ``VSS``) and their 437 shapes are equal, and the
-obstructions differ on M3 to M6 only, where the rerouted nets run
-(checks-06).
+Release 1.3 changes one rule of the block's behaviour. A ``LOCK_POLY``
+write presented before the last UI of a folding record abandons the
+record in the cycle in which the write is decoded, so ``EVENTS``
+[31:16] has counted the record and ``STATUS`` [3:2] reads zero before
+the next packet is decoded. A read of either register, or a clear of
+``EVENTS``, in the next packet therefore comes after the abandon. In
+release 1.2 the abandon reached ``STATUS`` one cycle and ``EVENTS`` two
+cycles after the decode, so a read or clear in the next packet came
+before it. Which record is abandoned, and every other rule, is as in
+release 1.2 (specification, section 6.6 and revision history, and the
+interface document, section 3.1). The ``STATUS`` clear of release 1.2
+is now built by the flow from the RTL like any other logic, so every
+spare cell is free again (section 8).
+
+Release 1.3 is laid out again from its RTL by the block's flow
+(route-13), on route-07's outline and with its pin placement and supply
+straps. ``make block-compare``, the last step of
+``make block-handoff``, writes the abstract of route-07's database with
+the same writer and compares it with release 1.3's. The outline (150.552 x 120.420 um), all 209 pins
+(207 signal pins and ``VDD`` and ``VSS``) with their direction, use and
+layer, the shape of every signal pin at the edge, and every supply
+strap are equal. The comparison fails on 80 signal pins, because the
+second shape of those pins, the block's own wire from the pin to its
+first via (section 2.2), has another length in route-13's routing. The
+80 pins are 14 of ``acq_data``, 24 of ``pt_data``, 39 of ``res_data``,
+``acq_valid``, ``res_valid`` and one of ``scan_in``. Those shapes reach
+0.6 to 3.2 um from the edge, against 0.6 to 4.0 um in route-07. The
+obstructions of every layer but M8 differ, as expected of a new
+routing (route-13).
+
+The views change as listed below.
 
 =========================  =====================================================================
-View                       Change from release 1.1
+View                       Change from release 1.2
 =========================  =====================================================================
-``cumbia_pre.v``           Six spare cells drive six new nets, 19 pins moved to them
-``cumbia_pre.spef``        16 nets routed again
-``cumbia_pre.gds``         Metal and vias of those nets; no cell changed
-``cumbia_pre.lef``         Obstructions closed per layer (section 9), pins unchanged
-Liberty views              Port arcs within 0.85 ps of release 1.1's
-Hand-off SDCs              New port reference register at SS (0.1 ps from the former) and
-                           FF (1.0 ps), section 6.5; TT unchanged
-``cumbia_pre.scandef``     Unchanged
+``cumbia_pre.v``           New netlist of 47,099 cells (47,116 before), synthesized, placed
+                           and repaired from release 1.3's RTL
+``cumbia_pre.spef``        New extraction of the new routing
+``cumbia_pre.gds``         New layout inside route-07's outline, pins and supply straps
+``cumbia_pre.lef``         Same outline, pin positions and supply pins, with new own-wire
+                           shapes on 80 signal pins and new obstructions on M1 to M7
+Liberty views              New port arcs and clock-tree paths, ``clk`` capacitance 19.4 fF
+                           at SS against 18.3 fF
+Hand-off SDCs              New reference register and latency at every corner (section 6.5)
+``cumbia_pre.scandef``     New chain order, 6,786 flops against 6,788
 =========================  =====================================================================
 
-The Liberty and SDC figures above compare release 1.2's views with the
-views handed off with release 1.1, once (checks-06). Their differences
-come from the extraction around the rerouted nets, which moves the
-clock arrival at some port registers by a fraction of a picosecond. The
-port budgets of section 6.2 and the margins of section 6.3 hold
-unchanged. A top that read release 1.1's views should read release
-1.2's in their place and time again.
+For the top this means the following:
+
+- Every view must be taken again. None of release 1.2's views, and no
+  timing of release 1.2's views at the top, holds for release 1.3.
+- The pin plan is unchanged. The outline, the position, layer and
+  order of every pin, the keep-outs and the supply straps are
+  route-07's, so the top's floorplan and grid can stay, and its routes
+  to the pins need only be checked again against the new abstract.
+- The timing figures changed. At SS the mean insertion delay is
+  255.1 ps against 248.4 ps, the port registers lie up to 20.3 ps from
+  it against 11.9 ps, and ``res_ready`` keeps 84.8 ps of setup slack
+  against 67.7 ps. The worst hold slack at FF is 9.5 ps on the
+  acquisition inputs against 19.0 ps (sections 4.2 and 6.2).
+- The power rises to 48.8 mW and the static drop to 1.27% on ``VSS``,
+  which leaves the top 1.73% of the 3% on that rail, against 2.15% on
+  ``VDD`` before (section 3.3).
+- The chains must be taken from the new scan description, since the
+  order and the flops of each chain changed (section 7).
+
+Route-13 is not signed off, because signoff-37 failed its clock slew
+check (section 4.2), and the abstract comparison fails as described
+above.
 
 11 Four-Lane Derivative
 =======================
@@ -1130,14 +1169,17 @@ an outline of its own (specification, section 17). It is a separate
 hard macro with its own views, all with the cell name
 ``cumbia_pre_4lane``. Its ports, their widths, budgets and electrical
 assumptions, the clock, the modes, the reset and the register map are
-the block's, with release 1.2's ``STATUS`` clear, so sections 4 to 7
-apply to it as written except where this section gives its own
-figures. What a user of its function sees differently is listed in the
-interface document, section 4: ``STATUS`` [6:4] reads 4, one record
-gives the four phases, and lanes 2 and 3 take result bits 79:40 of a
-tap beat. Only ``res_data[89]`` is constant in every beat kind. The
-figures below come from run release-20 (the layout after the closure
-stage), its sign-off signoff-22 and the own checks on that layout.
+the block's, so sections 4 to 7 apply to it as written except where
+this section gives its own figures. What a user of its function sees
+differently is listed in the interface document, section 4:
+``STATUS`` [6:4] reads 4, one record gives the four phases, and lanes 2
+and 3 take result bits 79:40 of a tap beat. Only ``res_data[89]`` is
+constant in every beat kind. The figures below come from run release-20
+(the layout after the closure stage), its sign-off signoff-22 and the
+own checks on that layout. Release-20 was built from release 1.2's RTL
+with the derivative's patches, so its layout has release 1.2's
+``STATUS`` clear but not release 1.3's abandon rule (section 10), which
+has since reached the derivative's RTL (specification, section 17.9).
 
 11.1 Outline and Macros
 -----------------------
@@ -1228,7 +1270,7 @@ TT      27.5       29.5 ps          19.5 ps
 FF      28.0       15.0 ps          17.7 ps
 ======  =========  ===============  ==================================
 
-Of the load, 22.6 fF is wire, against 13.7 fF in the block. The root
+Of the load, 22.6 fF is wire, against 14.9 fF in the block. The root
 buffer ``clkbuf_0_clk`` is reached at 47.6 ps with a rising transition
 of 123.5 ps at SS, which the sign-off's clock slew limit does not cover
 since it applies at the registers. The clock arrivals at the 11,227
@@ -1243,7 +1285,7 @@ TT      247.9 ps  211.1 to 277.0 ps   65.9 ps   196.4 to 297.0 ps   24.8 ps
 FF      207.3 ps  177.8 to 233.4 ps   55.6 ps   165.6 to 250.0 ps   21.4 ps
 ======  ========  ==================  ========  ==================  ===============
 
-The mean insertion delay is 70 ps longer than the block's at SS, so a
+The mean insertion delay is 64 ps longer than the block's at SS, so a
 top that holds both products balances each to its own mean. The port
 offset is the largest distance of the 246 port registers from the
 mean (signoff-22), against 44.4 ps. The eight macros are clocked 8.8
@@ -1261,7 +1303,7 @@ to 145.5 ps before it.
   (``make four-handoff``).
 - The port budgets of section 6.2 hold unchanged, counted from the
   derivative's own reference register in its hand-off SDCs.
-- The power per instance is about 1.85 times the block's, and the
+- The power per instance is about 1.84 times the block's, and the
   grid over the larger die must feed 30 straps.
 - The eight chains hold 11,087 flops, 1,385 to 1,387 each, on the
   block's scan pins; the scan description gives their order.
