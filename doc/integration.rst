@@ -1196,7 +1196,7 @@ Standard cells      83,383 in the final netlist, 4,944 of them hold
 Flops               11,087 scan flops in the chains and 140 spare flops
 ==================  ====================================================
 
-The die is 1.78 times the block's. A top that held four blocks in
+The die is 1.77 times the block's. A top that held four blocks in
 72,518 um\ :sup:`2` needs 128,626 um\ :sup:`2` for four derivatives.
 
 11.2 Pins and Layers
