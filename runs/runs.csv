@@ -103,3 +103,7 @@ signoff-34,2,signoff,12.3,0.0,8.9,0,0,7605,47116,,912,release-22.rst
 four-route-08,4,closure,15.6,0.0,15.0,0,0,13287,83353,,13748,release-22.rst
 signoff-35,4,signoff,15.6,0.0,15.0,0,0,13287,83353,,1207,release-22.rst
 signoff-36,4,signoff,15.6,0.0,15.0,0,0,13287,83353,,1153,release-22.rst
+route-13,2,finish,17.6,0.0,7.3,0,0,7604,47099,,4384,route-13.rst
+signoff-37,2,signoff,17.6,0.0,9.0,0,0,7604,47099,,1113,route-13.rst
+signoff-38,2,signoff,17.6,0.0,7.3,0,0,7604,47099,,1025,route-13.rst
+signoff-39,2,signoff,17.6,0.0,7.3,0,0,7604,47099,,971,route-13.rst

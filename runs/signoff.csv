@@ -31,6 +31,22 @@ cumbia_pre_4lane,setup_slack_ns,0.010341
 cumbia_pre_4lane,synth_cells,75282
 cumbia_pre_4lane,timed_endpoints,45974
 cumbia_pre_4lane,wire_length_um,449562
+cumbia_pre_block,bench_port_transform_cycles,5412
+cumbia_pre_block,bench_transform_cycles,5457
+cumbia_pre_block,cell_area_um2,7603.94
+cumbia_pre_block,core_area_um2,16852.1
+cumbia_pre_block,die_area_um2,18129.5
+cumbia_pre_block,excepted_endpoints,4
+cumbia_pre_block,exceptions,4
+cumbia_pre_block,hold_slack_ns,0.007283
+cumbia_pre_block,max_delays_ns,10.8888
+cumbia_pre_block,outline_ratio,1.25022
+cumbia_pre_block,period_ns,0.8888
+cumbia_pre_block,power_mw,48.7674
+cumbia_pre_block,setup_slack_ns,0.017596
+cumbia_pre_block,synth_cells,43840
+cumbia_pre_block,timed_endpoints,28052
+cumbia_pre_block,wire_length_um,246521
 cumbia_pre_eco,bench_port_transform_cycles,5412
 cumbia_pre_eco,bench_transform_cycles,5457
 cumbia_pre_eco,cell_area_um2,7604.59
