@@ -128,3 +128,21 @@ Release run, signoff-39
 build: SIGNOFF PASS, 30 checks, every figure as signoff-38's and the
 record 18 of 18 (the rows of ``runs/signoff.csv`` that signoff-38
 wrote). Its longest check took 971 s.
+
+Views, own checks and own faults
+--------------------------------
+
+The views, own checks, views checks and the abstract comparison of
+``make block-signoff`` passed (2,729 s for the chain with signoff-38):
+scan flush of 8 chains and 6,786 flops equal to the description, the
+four-state reset check (897 cycles), floorplan, 506 spares where
+listed, clocks at SS, TT and FF, the ``stall_broadcast`` report (1,593
+endpoints, +17.7 ps setup at SS, +9.9 ps hold at FF), the clock driver
+(19.4 fF, 42.2 ps, 17.1 ps at SS), 48 view rows within 0.39 ps of flat
+timing and every hand-off SDC row within 0.01 ps of the sign-off, pin
+access of 207 of 207 pins in R0 and MX, and the abstract against
+route-07's with ``--edge-shapes``: outline and 209 pins equal.
+
+``make -j1 block-own-faults`` (1,007 s) ended with status 0: every
+planted floorplan, gate, reset, scan, spares, clocks, views and
+abstract comparison fault failed its check.
