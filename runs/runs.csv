@@ -107,3 +107,6 @@ route-13,2,finish,17.6,0.0,7.3,0,0,7604,47099,,4384,route-13.rst
 signoff-37,2,signoff,17.6,0.0,9.0,0,0,7604,47099,,1113,route-13.rst
 signoff-38,2,signoff,17.6,0.0,7.3,0,0,7604,47099,,1025,route-13.rst
 signoff-39,2,signoff,17.6,0.0,7.3,0,0,7604,47099,,971,route-13.rst
+four-route-09,4,finish,16.6,0.0,7.4,0,0,13339,83684,,15140,four-route-09.rst
+signoff-40,4,signoff,16.6,0.0,7.4,0,0,13339,83684,,1244,four-route-09.rst
+signoff-41,4,signoff,16.6,0.0,7.4,0,0,13339,83684,,1482,four-route-09.rst

@@ -17,20 +17,20 @@ cumbia_pre,timed_endpoints,28060
 cumbia_pre,wire_length_um,249724
 cumbia_pre_4lane,bench_port_transform_cycles,5412
 cumbia_pre_4lane,bench_transform_cycles,5457
-cumbia_pre_4lane,cell_area_um2,13289.7
+cumbia_pre_4lane,cell_area_um2,13339.3
 cumbia_pre_4lane,core_area_um2,30447.6
 cumbia_pre_4lane,die_area_um2,32156.5
 cumbia_pre_4lane,excepted_endpoints,4
 cumbia_pre_4lane,exceptions,4
-cumbia_pre_4lane,hold_slack_ns,0.014965
+cumbia_pre_4lane,hold_slack_ns,0.007447
 cumbia_pre_4lane,max_delays_ns,10.8888
 cumbia_pre_4lane,outline_ratio,1.25017
 cumbia_pre_4lane,period_ns,0.8888
-cumbia_pre_4lane,power_mw,89.908
-cumbia_pre_4lane,setup_slack_ns,0.010341
-cumbia_pre_4lane,synth_cells,75282
-cumbia_pre_4lane,timed_endpoints,45974
-cumbia_pre_4lane,wire_length_um,449562
+cumbia_pre_4lane,power_mw,90.063
+cumbia_pre_4lane,setup_slack_ns,0.016619
+cumbia_pre_4lane,synth_cells,75450
+cumbia_pre_4lane,timed_endpoints,45966
+cumbia_pre_4lane,wire_length_um,453003
 cumbia_pre_block,bench_port_transform_cycles,5412
 cumbia_pre_block,bench_transform_cycles,5457
 cumbia_pre_block,cell_area_um2,7603.94
