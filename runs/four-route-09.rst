@@ -122,3 +122,13 @@ setup at SS and +15.2 ps hold at FF; clock driver 26.3 fF load, 48.7
 ps transition and 23.6 ps delay at SS. The views check and the physical views
 check passed (``make four-handoff``; the checks and views checks took
 998 s).
+
+Own faults
+----------
+
+``make -j1 four-own-faults`` (1,932 s) ended with status 0: each planted
+floorplan, gate, reset, scan, spares, clocks and views fault failed its
+check with the failure that the fault plants. Since the floorplan
+check already fails on the clean placement (the sequencer rule), its
+faults show only that each planted failure is reported, not that the
+check passes without it.

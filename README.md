@@ -36,9 +36,9 @@ byte), and the stages after closure, the clock leaf stage included,
 ran at commit 91985a7 or later. The block's recorded sign-off
 (signoff-38) and release run (signoff-39) passed, and so did its
 views, own checks, views checks and own faults. The derivative's
-recorded sign-off (signoff-40) and release run (signoff-41) passed; its
-views, own checks and views checks ran, and its own floorplan check
-fails one rule (see "The four-lane derivative"). `make release` has not run end
+recorded sign-off (signoff-40) and release run (signoff-41) passed, and
+so did its views checks, own faults and own checks but the floorplan
+check, which fails one rule (see "The four-lane derivative"). `make release` has not run end
 to end on these commits (see "Open items and weaknesses").
 
 ### What `make signoff` builds and signs off
@@ -209,7 +209,8 @@ was frozen at commit d5c3563 with the outline derived there; release
 On this layout the derivative's own checks other than the floorplan
 check (reset, scan flush of 11,085 flops against its scan description,
 spares, clocks, stall report, clock driver) and both views checks
-passed. The `stall_broadcast` group's 2,862 endpoints have +17.6 ps of
+passed, and `make four-own-faults` caught every planted fault. The
+`stall_broadcast` group's 2,862 endpoints have +17.6 ps of
 setup at SS and +15.2 ps of hold at FF. The floorplan check fails one
 rule: the sequencer's cell centroid lies at x = 64.4 um, 9.6 um west
 of the west pair's centre (74.0 um), where the plan puts it between
