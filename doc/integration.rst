@@ -1173,12 +1173,9 @@ this section gives its own figures. What a user of its function sees
 differently is listed in the interface document, section 4:
 ``STATUS`` [6:4] reads 4, one record gives the four phases, and lanes 2
 and 3 take result bits 79:40 of a tap beat. Only ``res_data[89]`` is
-constant in every beat kind. The figures below come from run release-20
-(the layout after the closure stage), its sign-off signoff-22 and the
-own checks on that layout. Release-20 was built from release 1.2's RTL
-with the derivative's patches, so its layout has release 1.2's
-``STATUS`` clear but not release 1.3's abandon rule (section 10), which
-has since reached the derivative's RTL (specification, section 17.9).
+constant in every beat kind. The figures below come from run
+four-route-09, the layout of release 1.3's RTL, its sign-off
+signoff-40 and the own checks on that layout.
 
 11.1 Outline and Macros
 -----------------------
@@ -1191,21 +1188,24 @@ Core                195.102 x 156.060 um, from (2.700, 2.160) um
 Macros              eight ``fakeram_256x64``, two rows flush with the
                     south and north core edges, the north row mirrored so
                     that every macro's pins face the middle band
-Standard cells      83,383 in the final netlist, 4,944 of them hold
-                    buffers and 59 SLVT, plus 4,294 tap cells
-Flops               11,087 scan flops in the chains and 140 spare flops
+Standard cells      83,684 in the final netlist, 5,046 of them hold
+                    buffers and 37 SLVT, plus 4,294 tap cells
+Flops               11,085 scan flops in the chains and 140 spare flops
+Clock gates         92 ``ICGx2_ASAP7_75t_L``
 ==================  ====================================================
 
-The die is 1.77 times the block's. A top that held four blocks in
-72,518 um\ :sup:`2` needs 128,626 um\ :sup:`2` for four derivatives.
+The cell counts are read from four-route-09's final database; signoff-40
+gives the same 83,684 placed cells. The die is 1.77 times the block's.
+A top that held four blocks in 72,518 um\ :sup:`2` needs 128,626
+um\ :sup:`2` for four derivatives.
 
 11.2 Pins and Layers
 --------------------
 
 The pins keep the block's edges, layers, order, sizes and keep-outs
 (section 2), spread over the taller edge. Positions are pin centres
-from the south-west corner in R0, read from the derivative's
-floorplan; the west pins span x = 0 to 0.084 um and the east pins
+from the south-west corner in R0, read from four-route-09's final
+database; the west pins span x = 0 to 0.084 um and the east pins
 x = 200.418 to 200.502 um.
 
 ====================  ====  ===================  ==========  ==========  ==========
@@ -1228,13 +1228,16 @@ Group                 Edge  Layer                First y     Last y      Pitch
 The scan, reset and clock pins stand where the block has them, the
 acquisition and pass-through pins span the derivative's middle band,
 and the result pins lie beside its north macro row. Signals use M1 to
-M7 as in the block; M8 and M9 carry only the power mesh.
+M7 as in the block, and signoff-40 finds no signal net above M7; M8
+and M9 carry only the power mesh. The views check places the abstract
+in R0 and MX and finds access to all 207 signal pins in both.
 
 11.3 Supply
 -----------
 
 ``VDD`` and ``VSS`` are M9 straps 1.6 um wide from y = 2.151 to
-158.229 um, at the block's pitch:
+158.229 um, at the block's pitch. The table gives the west edges of
+the first and last strap, read from four-route-09's final database:
 
 =======  ======  ============  ===========  ==========
 Net      Straps  First x       Last x       Pitch
@@ -1244,19 +1247,35 @@ Net      Straps  First x       Last x       Pitch
 =======  ======  ============  ===========  ==========
 
 The grid under the straps is the block's (section 3.1). One instance
-draws 89.9 mW on the testbench's workload at TT (signoff-22, estimate):
-57.4 mW in the macros, 12.7 mW in the clock network, 14.2 mW
-sequential and 5.6 mW combinational; 48.4 mW internal, 8.3 mW
-switching and 1.2 mW leakage power. Its static drop with every strap
-held at the supply is 1.11% on ``VDD`` (7.77 mV, at a macro's clock
-leaf buffer in lane 3) and 0.84% on ``VSS`` (5.88 mV), which leaves
-the top 1.89% and 2.16% of the 3% per rail.
+draws 90.06 mW on the testbench's workload in ``func`` at TT, with
+100% of the pins annotated (signoff-40, estimate):
+
+=============  ========  ===========================
+Group          Power     Run
+=============  ========  ===========================
+Clock network  12.9 mW   signoff-40
+Sequential     14.1 mW   signoff-40
+Combinational  5.7 mW    signoff-40
+Macros         57.4 mW   signoff-40, estimate
+Total          90.1 mW   signoff-40, estimate
+=============  ========  ===========================
+
+Signoff-40 also splits the power into 48.6 mW internal, 8.3 mW
+switching and 1.2 mW leakage power; these three sum to 58.1 mW, and the
+rest of the total, 32.0 mW, equals the stated 4 mW of each of the
+eight macros. Its static drop with every strap held at the supply is
+0.825% on ``VDD`` (5.77 mV) and 0.830% on ``VSS`` (5.81 mV), both worst
+at lane 2's partial-sum memory, ``g_lane[2].u_lane.u_sum_ram.u_macro``,
+at (91.3, 137.0) um on ``VDD`` and (91.3, 137.4) um on ``VSS``. That
+leaves the top 2.175% on ``VDD`` and 2.170% on ``VSS`` of the 3% per
+rail. Both figures are estimates, because the macro has a typical view
+only.
 
 11.4 Clock
 ----------
 
 ``clk`` is on M4 on the west edge at y = 43.596 um, as in the block.
-It drives two ``BUFx24_ASAP7_75t_L`` cells, ``delaybuf_18_clk`` and
+It drives two ``BUFx24_ASAP7_75t_L`` cells, ``delaybuf_14_clk`` and
 the tree root ``clkbuf_0_clk``. With the block's ``BUFx8_ASAP7_75t_L``
 as the driver, the clock driver report (``make four-own-checks``, a
 session for each corner, late derate) gives:
@@ -1264,32 +1283,38 @@ session for each corner, late derate) gives:
 ======  =========  ===============  ==================================
 Corner  Load (fF)  Rise at the pin  Rise delay to the nearer buffer
 ======  =========  ===============  ==================================
-SS      27.1       51.3 ps          24.0 ps
-TT      27.5       29.5 ps          19.5 ps
-FF      28.0       15.0 ps          17.7 ps
+SS      26.3       48.7 ps          23.6 ps
+TT      26.7       26.4 ps          19.4 ps
+FF      27.2       12.2 ps          17.7 ps
 ======  =========  ===============  ==================================
 
-Of the load, 22.6 fF is wire, against 14.9 fF in the block. The root
-buffer ``clkbuf_0_clk`` is reached at 47.6 ps with a rising transition
-of 123.5 ps at SS, which the sign-off's clock slew limit does not cover
-since it applies at the registers. The clock arrivals at the 11,227
+Of the load, 21.8 fF is wire, against 14.9 fF in the block. The root
+buffer ``clkbuf_0_clk`` is reached at 46.8 ps with a rising transition
+of 123.1 ps at SS, which the sign-off's clock slew limit does not cover
+since it applies at the registers. The clock arrivals at the 11,225
 register clock pins, midway between early and late with 5% OCV, are
-listed below (own clock check):
+listed below (own clock check; the mean and the port offset are also
+signoff-40's):
 
 ======  ========  ==================  ========  ==================  ===============
 Corner  Mean      Range               Spread    Early to late       Port offset
 ======  ========  ==================  ========  ==================  ===============
-SS      319.4 ps  269.2 to 353.7 ps   84.4 ps   250.1 to 379.5 ps   31.4 ps
-TT      247.9 ps  211.1 to 277.0 ps   65.9 ps   196.4 to 297.0 ps   24.8 ps
-FF      207.3 ps  177.8 to 233.4 ps   55.6 ps   165.6 to 250.0 ps   21.4 ps
+SS      314.8 ps  275.9 to 364.3 ps   88.5 ps   256.7 to 389.7 ps   36.1 ps
+TT      244.4 ps  213.4 to 281.4 ps   68.0 ps   198.9 to 300.9 ps   27.2 ps
+FF      204.4 ps  178.2 to 235.0 ps   56.8 ps   166.2 to 251.2 ps   22.2 ps
 ======  ========  ==================  ========  ==================  ===============
 
-The mean insertion delay is 64 ps longer than the block's at SS, so a
+The mean insertion delay is 60 ps longer than the block's at SS, so a
 top that holds both products balances each to its own mean. The port
-offset is the largest distance of the 246 port registers from the
-mean (signoff-22), against 44.4 ps. The eight macros are clocked 8.8
-to 29.1 ps after the register mean at SS, and the 92 clock gates 50.3
-to 145.5 ps before it.
+offset is the largest distance of the 250 port registers from the
+mean, at ``u_acquisition.cfg_address[3]_reg``, against 44.4 ps, which
+leaves 8.3 ps at SS. The eight macros are clocked 19.1 to 45.3 ps
+after the register mean at SS (an estimate, because the macro's clock
+pin comes from its typical view), and the 92 clock gates 55.4 to
+142.8 ps before it. The slowest clock transition at a register is
+43.6 ps at TT, at ``u_sequencer.lane_command[68]_reg``, against a limit
+of 60 ps (signoff-40); the flow's clock leaf stage found no leaf over
+55 ps and moved no driver.
 
 11.5 What Differs for the Top
 -----------------------------
@@ -1302,9 +1327,11 @@ to 145.5 ps before it.
   (``make four-handoff``).
 - The port budgets of section 6.2 hold unchanged, counted from the
   derivative's own reference register in its hand-off SDCs.
-- The power per instance is about 1.84 times the block's, and the
-  grid over the larger die must feed 30 straps.
-- The eight chains hold 11,087 flops, 1,385 to 1,387 each, on the
-  block's scan pins; the scan description gives their order.
+- The power per instance is about 1.85 times the block's (90.06 mW in
+  signoff-40 against 48.77 mW in signoff-38), and the grid over the
+  larger die must feed 30 straps.
+- The eight chains hold 11,085 flops, 1,385 to 1,387 each, on the
+  block's scan pins; the scan description gives their order, and the
+  own scan check shifts through all eight chains.
 - The spare clusters cover the configuration registers and the
   pattern lock too (specification, section 17.6).

@@ -214,7 +214,7 @@ passed, and `make four-own-faults` caught every planted fault. The
 setup at SS and +15.2 ps of hold at FF. The floorplan check fails one
 rule: the sequencer's cell centroid lies at x = 64.4 um, 9.6 um west
 of the west pair's centre (74.0 um), where the plan puts it between
-the pairs' centres; release-22's placement had it at 75.5 um. The
+the pairs' centres. The
 placement was not run again for it (see "Open items and
 weaknesses"). The sign-off's worst hold at FF, +7.4 ps from
 `u_result.beat_data[77]_reg` to `u_result.res_data[77]_reg`, is half
@@ -321,8 +321,8 @@ beside the sign-offs:
   repair does not keep a setup margin of its own, which would treat
   the cause in the first two rounds; that needs a change of the ECO
   script and a new run of both products' ECO stages, not made.
-- The 15 ps hold margin of its ECO doubles the hold buffers (4,944
-  against 2,569 at 9 ps in run four-route-02); a smaller margin was not
+- The 15 ps hold margin of its ECO doubles the hold buffers (5,046 in
+  four-route-09 against 2,569 at 9 ps in run four-route-02); a smaller margin was not
   tried.
 - Its configuration registers settle in the middle band east of the
   field's centre line, not in the west strip of the plan; the floorplan
@@ -345,8 +345,6 @@ beside the sign-offs:
   of release 1.3 (`clknet_4_6_0_g_lane[1].u_lane.fold_clk`, `make
   report-pin-tabs`) stays as routed; the deck found no marker in the
   windows that signoff-38 drew, which need not hold it.
-- The integration notes' section 11 (the derivative) still gives
-  release-20's layout figures, not four-route-09's.
 - The sign-offs drew 42 of the block's 208 and 72 of the derivative's
   357 windows for the deck.
 
@@ -463,8 +461,8 @@ The integration notes (`doc/integration.rst`) state what the block
 assumes of its neighbours, what each view was checked against and what
 changed for the top. They give release 1.3's figures from route-13 and
 signoff-38 and list what changed for a top since release 1.2 (section
-10). Section 11 gives the derivative's figures still from release-20's
-layout; they were not taken again from four-route-09.
+10). Section 11 gives the derivative's figures from four-route-09, its
+final database, signoff-40 and the own checks on that layout.
 
 ## Other targets
 
