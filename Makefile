@@ -280,6 +280,21 @@ report-pin-tabs: $(PIN_TAB_ODB)
 	@cat $(LOGS)/pin_tabs.log | grep "pin_tab_wires.py:"
 
 # ----------------------------------------------------------------------
+# Loads of a unit's nets
+# ----------------------------------------------------------------------
+
+# Input pins, by unit, on the nets that one unit's cells drive, in the
+# synthesized netlist as the floorplan stage links it. A report: it
+# fails only when it cannot read the database or the unit has no cell.
+UNIT_LOADS_ODB ?= $(FLOW_OUT)/2_floorplan.odb
+UNIT_LOADS     ?= u_config
+
+.PHONY: report-unit-loads
+report-unit-loads: $(UNIT_LOADS_ODB)
+	$(call run,$(OPENROAD_PYTHON) flow/unit_loads.py $(UNIT_LOADS_ODB) $(UNIT_LOADS) $(REPORTS)/unit_loads_$(UNIT_LOADS).txt,unit_loads)
+	@cat $(REPORTS)/unit_loads_$(UNIT_LOADS).txt
+
+# ----------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------
 

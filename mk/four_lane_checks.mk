@@ -40,6 +40,12 @@ four-own-faults: $(FOUR_SOURCE)/applied
 four-check-floorplan-placed:
 	$(MAKE) --no-print-directory check-floorplan $(FOUR_CHECK_VARS)
 
+# Input pins, by unit, on the nets of the derivative's configuration
+# registers in its synthesized netlist (specification, section 17.4)
+.PHONY: four-unit-loads
+four-unit-loads: $(FOUR_SOURCE)/applied
+	$(MAKE) --no-print-directory report-unit-loads $(FOUR_VARS)
+
 # Layout picture of the derivative's final database, by unit
 .PHONY: four-picture
 four-picture: $(FOUR_SOURCE)/applied

@@ -479,6 +479,7 @@ final database, signoff-40 and the own checks on that layout.
 | `make frozen-signoff`, `frozen-handoff` | The frozen design's sign-off, and its views and checks |
 | `make eco-signoff`, `eco-own-faults` and the other `eco-` targets | Release 1.2's metal-only ECO on route-07's database, its sign-off, views, checks and faults |
 | `make report-pin-tabs` | Lists the nets whose routed M1 crosses a sideways M1 tab of their own pin (`PIN_TAB_ODB`, default the final database) |
+| `make report-unit-loads`, `four-unit-loads` | Counts the input pins, by unit, on the nets of one unit's cells (`UNIT_LOADS`, default `u_config`) in the synthesized netlist as the floorplan stage links it; `four-unit-loads` on the derivative |
 | `make bench`, `make vectors` | The frozen design's twelve bench runs locally with Verilator, and its vectors from the model |
 | `make check-faults` | Plants faults in the placed design and runs the checks on each |
 | `make picture` | Renders `doc/layout.png` from a database (`PICTURE_ODB`), fill and taps left out |
