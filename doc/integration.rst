@@ -220,8 +220,10 @@ Macros         28.7 mW   signoff-38, estimate
 Total          48.8 mW   signoff-38, estimate
 =============  ========  ===========================
 
-Of the total, 27.3 mW is internal, 4.8 mW switching and 0.6 mW leakage
-power. The macro power comes from the macro's typical Liberty view and
+Signoff-38 also splits the power into 27.3 mW internal, 4.8 mW
+switching and 0.6 mW leakage power; these three sum to 32.8 mW, and the
+rest of the total, 16.0 mW, equals the stated 4 mW of each of the four
+macros. The macro power comes from the macro's typical Liberty view and
 the stated 4 mW per macro, which makes it and the total estimates. The
 activity comes from a simulation without cell delays and leaves out
 glitch power. Four instances draw about 195 mW on this workload.
