@@ -1177,7 +1177,10 @@ differently is listed in the interface document, section 4:
 and 3 take result bits 79:40 of a tap beat. Only ``res_data[89]`` is
 constant in every beat kind. The figures below come from run
 four-route-09, the layout of release 1.3's RTL, its sign-off
-signoff-40 and the own checks on that layout.
+signoff-40 and the own checks on that layout. The derivative is not
+signed off: signoff-40 passes, but the project's own floorplan check
+fails on this layout, because the sequencer is placed west of its
+planned band (specification, section 17.4).
 
 11.1 Outline and Macros
 -----------------------

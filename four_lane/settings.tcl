@@ -48,10 +48,10 @@ set eco_hold_margin   15
 
 # Unit bands of the floorplan check. Lanes 0 and 2 are the west pair and
 # 1 and 3 the east pair. The acquisition port and pattern lock take the
-# west of the field. The configuration registers drive 479 loads in the
-# result unit and settle in the middle band east of the centre line, so
-# they are held west of the east strip, as in the block (run
-# four-place-02).
+# west of the field. The configuration registers drive most of their
+# loads in the result unit (specification, section 17.4, from make
+# four-unit-loads) and settle in the middle band east of the centre
+# line, so they are held west of the east strip, as in the block.
 set floorplan_bands {
     u_sequencer   {middle_band between_pairs}
     u_acquisition {west_side}

@@ -14,13 +14,16 @@ cycles later, for the trace memory. The specification is
 ## Release 2.0
 
 Release 2.0 holds two products. `make release` builds both from RTL
-and signs them off side by side; it has not yet run end to end on this
-release's commits.
+and runs their sign-offs side by side; it has not yet run end to end
+on this release's commits. The block is signed off. The four-lane
+derivative is not: one of its own checks, the floorplan check, fails,
+and the miss stands in `signoff/pending` (see "The four-lane
+derivative").
 
 | Product | Cell | Lanes, macros | Die | Layout | Sign-off |
 |---|---|---|---|---|---|
 | The block, release 1.3 | `cumbia_pre` | 2, four `fakeram_256x64` | 150.552 x 120.420 um | run route-13, the block's flow on release 1.3's RTL | **SIGNOFF PASS** (signoff-38, release run signoff-39) |
-| The four-lane derivative | `cumbia_pre_4lane` | 4, eight `fakeram_256x64` | 200.502 x 160.380 um | run four-route-09, after its closure stage | **SIGNOFF PASS** (signoff-40, release run signoff-41) |
+| The four-lane derivative | `cumbia_pre_4lane` | 4, eight `fakeram_256x64` | 200.502 x 160.380 um | run four-route-09, after its closure stage | **Not signed off**: its floorplan check fails; SIGNOFF PASS from the command (signoff-40, release run signoff-41) |
 
 | `cumbia_pre`, release 1.3 | `cumbia_pre_4lane` |
 |---|---|
@@ -38,10 +41,11 @@ ran at commit 91985a7 or later. The block's recorded sign-off
 views, own checks, views checks and own faults. The derivative's
 recorded sign-off (signoff-40) and release run (signoff-41) passed, and
 so did its views checks, own faults and own checks but the floorplan
-check, which fails one rule (see "The four-lane derivative"). `make release` has not run end
-to end on these commits (see "Open items and weaknesses").
+check, which fails one rule (see "The four-lane derivative"), so the
+derivative is not signed off. `make release` has not run end to end on
+these commits (see "Open items and weaknesses").
 
-### What `make signoff` builds and signs off
+### What `make signoff` builds and checks
 
 - The block, release 1.3 (`make block-signoff`): the patched copy of
   its RTL, the block's flow from synthesis to GDS under `build/block`,
@@ -51,7 +55,12 @@ to end on these commits (see "Open items and weaknesses").
 - The four-lane derivative (`make four-signoff`): the patched copy of
   its RTL, its flow from synthesis to GDS with the closure stage, the
   whole `signoff run signoff/cumbia_pre_4lane.toml`, its views, own
-  checks and views checks.
+  checks and views checks. The floorplan check is the first of its own
+  checks, and while it fails the chain stops there, before the other
+  own checks and the views checks; `make -k four-signoff` runs them.
+  In `make release` the derivative's chain then ends before its release
+  run and own faults, and `make -k release` lets the block's chain run
+  to its end.
 
 `make release` runs the two chains side by side, the derivative's flow
 at 8 threads and the block's at 4: each product's sign-off with
@@ -71,8 +80,10 @@ ECO keep their targets, outside `make signoff`, `make release` and CI
   interface document states the order of an `EVENTS` read or clear
   against an ignored start and which read is the first that a full
   read-back queue drops with `res_ready` low.
-- The derivative is signed off in both modes at SS, TT and FF with the
-  block's bars, hold at least +6 ps included.
+- The derivative's sign-off run passes in both modes at SS, TT and FF
+  with the block's bars, hold at least +6 ps included (signoff-40).
+  The derivative is still not signed off, since its floorplan check
+  fails (see "Open").
 - Its spare clusters cover the configuration registers and the pattern
   lock (two and one), the item that release 1.2 left open.
 - Synthesis repeats between runs and checkouts: it runs under
@@ -81,9 +92,10 @@ ECO keep their targets, outside `make signoff`, `make release` and CI
 
 ### Open
 
-See "Open items and weaknesses" below. In short: `make release` has not
-run end to end on this release's commits; the derivative's own
-floorplan check fails on its sequencer's centroid; its first ECO
+See "Open items and weaknesses" below. In short: the derivative is not
+signed off, because its own floorplan check fails on its sequencer's
+centroid (the one row of `signoff/pending`); `make release` has not
+run end to end on this release's commits; the derivative's first ECO
 round stops on pins without access point until a later try; its
 configuration registers settle in the middle band rather than the west
 strip; its ECO needs a third round and a pin-tab route to close, and
@@ -195,7 +207,7 @@ was frozen at commit d5c3563 with the outline derived there; release
 | Setup, shift, 10 ns | slack >= 0 | +6.70 ns at SS |
 | Outline | 1.25 : 1; 32,156 to 32,157 um2 from the RTL freeze | die 200.502 x 160.380 um (1.2502), 32,156.5 um2 |
 | Placed cells | at most 144,000 logic cells (limits) | 75,450 synthesized; 83,684 in the final netlist plus 8 macros and taps |
-| SLVT share | at most 35% | none (the floorplan check's count) |
+| SLVT share | at most 35% | 2 cells at placement (0.0%, the floorplan check's count); 37 of 83,684 in the final netlist (0.04%) |
 | Cycles per transform | at most 5,800 | 5,457 (5,412 at the ports) |
 | Bench, gate-level runs | every run passes | 12 of 12 on the RTL, the synthesized and the final netlist |
 | Line and branch coverage | 90% | 99.2% lines, 98.6% branches |
@@ -205,20 +217,23 @@ was frozen at commit d5c3563 with the outline derived there; release
 | Static IR drop | 3% per rail | 0.83% VDD, 0.83% VSS at 90.1 mW (57.4 mW in the macros, estimate) |
 | Clock | port registers within 44.4 ps of the mean, 60 ps slew | 36.1 ps from the mean 314.8 ps at SS; worst clock slew 43.6 ps at TT |
 | Scan | full scan, 8 chains | 11,085 flops in 8 chains, flushed and equal to the handed-off description |
+| Own checks | every one passes (requirements) | all but the floorplan check, which fails on the sequencer (below) |
 
-On this layout the derivative's own checks other than the floorplan
-check (reset, scan flush of 11,085 flops against its scan description,
-spares, clocks, stall report, clock driver) and both views checks
-passed, and `make four-own-faults` caught every planted fault. The
-`stall_broadcast` group's 2,862 endpoints have +17.6 ps of
-setup at SS and +15.2 ps of hold at FF. The floorplan check fails one
-rule: the sequencer's cell centroid lies at x = 64.4 um, 9.6 um west
-of the west pair's centre (74.0 um), where the plan puts it between
-the pairs' centres. The
-placement was not run again for it (see "Open items and
-weaknesses"). The sign-off's worst hold at FF, +7.4 ps from
-`u_result.beat_data[77]_reg` to `u_result.res_data[77]_reg`, is half
-the +15.0 ps that the closure stage's own timing gave.
+The derivative is not signed off. Its floorplan check fails one rule on
+four-route-09's placement: the sequencer's cell centroid lies at
+x = 64.4 um, where the plan's band lies between the west and east
+pairs' centres, from 74.0 to 126.5 um. The miss stands in
+`signoff/pending` under the check's key,
+`cumbia_pre_4lane-check-floorplan`, with its cause, and the placement
+was not run again for it (see "Open items and weaknesses"). On this
+layout the derivative's other own checks (reset, scan flush of 11,085
+flops against its scan description, spares, clocks, stall report,
+clock driver) and both views checks passed, run with `make -k`, and
+`make four-own-faults` caught every planted fault. The
+`stall_broadcast` group's 2,862 endpoints have +17.6 ps of setup at SS
+and +15.2 ps of hold at FF. The sign-off's worst hold at FF, +7.4 ps
+from `u_result.beat_data[77]_reg` to `u_result.res_data[77]_reg`, is
+half the +15.0 ps that the closure stage's own timing gave.
 
 Runs four-place-01 and four-place-02 derived the outline and took the
 residual adder's operand decode off its path (patch 02), four-route-01
@@ -292,8 +307,11 @@ placed.
 
 ## Open items and weaknesses
 
-Nothing is open in `signoff/pending` for either product. These stand
-beside the sign-offs:
+`signoff/pending` holds one row, `cumbia_pre_4lane-check-floorplan`:
+the derivative's own floorplan check fails (see "The four-lane
+derivative"), and the derivative is not signed off while it does.
+Nothing that the sign-off command checks is open for either product.
+These stand beside the sign-offs:
 
 - `make release` has not yet passed end to end on one commit. Run
   release-22 (commit 3869d01) passed every sign-off that it reached
@@ -302,12 +320,12 @@ beside the sign-offs:
   flow's stage targets in two clones and signed off by each chain's own
   targets, not by one `make release`; at 8 threads it takes about six
   hours with the derivative's ECO tries.
-- The derivative's own floorplan check fails on four-route-09's
-  placement: the sequencer's centroid lies 9.6 um west of the west
-  pair's centre, which the plan's `between_pairs` rule requires it to
-  pass (release-22's placement had it 1.5 um east of it). Nothing in
-  the sign-off depends on it, and no placement guide holds the
-  sequencer there; the placement was not run again.
+- The derivative's floorplan miss: no region, guide or net weight
+  holds the sequencer in its band, and the placement was not run
+  again, so a rebuild, whose placement positions repeat, fails the
+  check the same way. Closing it needs a placement that holds the
+  sequencer and a new layout of the derivative, with its sign-off,
+  views and checks.
 - The derivative's first ECO round stops on a pin without access point
   (DRT-1231) until a later try with a wider cleared neighbourhood
   routes clean: `g_lane[0].u_lane.lane_fold_energy[42]_reg/SI` three
@@ -429,8 +447,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
     make signoff
     make release
 
-`make signoff` builds and signs off both products, the block (`make
-block-signoff`) and the four-lane derivative (`make four-signoff`);
+`make signoff` builds both products and runs their sign-offs, the
+block's (`make block-signoff`) and the four-lane derivative's (`make
+four-signoff`);
 `make -j2` runs them side by side. Each applies its patches to a copy,
 runs its flow from synthesis to GDS and SPEF, runs its whole `signoff
 run` (both modes, SS, TT and FF), writes its hand-off views and runs
